@@ -13,10 +13,13 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis maps to LVT alone. Repair may then speed paths up with SLVT.
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
+# Runs are pinned to a thread count so that they repeat exactly.
+TILE_CORES ?= 8
+
 TILE_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
 	WORK_HOME=$(CURDIR)/$(TILE_WORK) \
-	NUM_CORES=8
+	NUM_CORES=$(TILE_CORES)
 
 TILE_RTL := $(shell python3 flow/scripts/rtl_files.py rtl dmw_tile)
 TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/dmw_tile.sdc flow/scripts/rtl_files.py

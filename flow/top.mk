@@ -18,12 +18,14 @@ TILE_VIEW_STEM = $(basename $(notdir $(TILE_VIEW_DB)))
 # repeated here, where make's command line can extend it.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Runs are pinned to six threads so that they repeat exactly.
+# Runs are pinned to a thread count so that they repeat exactly.
+TOP_CORES ?= 6
+
 TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) \
-	NUM_CORES=6 \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc flow/top/config.mk \
