@@ -34,16 +34,20 @@ set_load 10 [all_outputs]
 #   stall        60 + 350 ps of top wire = 410
 #   other input  60 + 340 ps along the spine = 400
 #   output       390 ps along the spine + 60 = 450
+# The earliest change at an input is the top register's own clock to
+# output, at least 28.8 ps at FF before the 5% early derate, so the least
+# input delay is 25 ps. Flat timing over both levels checks the real wires.
+# Scan inputs come straight from the top's pins and keep 0.
 set outside [at_mean_arrival clk]
 
 # Stall
 set_input_delay {*}$outside -max 410 [get_ports stall]
-set_input_delay {*}$outside -min 0 [get_ports stall]
+set_input_delay {*}$outside -min 25 [get_ports stall]
 
 # Broadcast, dispatch and batch control
 set spine_inputs [get_ports {rst_n start bcast_valid bcast_data[*] disp_valid disp_data[*] res_ack}]
 set_input_delay {*}$outside -max 400 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min 25 $spine_inputs
 
 # Result and step
 set spine_outputs [get_ports {res_valid res_data[*] step}]

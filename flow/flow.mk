@@ -14,7 +14,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # Runs are pinned to a thread count so that they repeat exactly.
-TILE_CORES ?= 8
+TILE_CORES ?= 6
 
 TILE_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \

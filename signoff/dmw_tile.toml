@@ -23,13 +23,15 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
 
 # Port budgets of the tile, from the spine's share of the cycle
+# An input changes no earlier than a top register's clock to output, which
+# is at least 25 ps at FF after the early derate.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.400]
+input_ns = [0.025, 0.400]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "stall"
-input_ns = [0.0, 0.410]
+input_ns = [0.025, 0.410]
