@@ -46,6 +46,7 @@ bench: bench-build
 
 -include flow/flow.mk
 -include flow/top.mk
+-include scripts/checks.mk
 
 # README picture of the placed top, written by the top's image script
 # It draws the saved database as it is, so it rebuilds no stage.
@@ -89,13 +90,18 @@ TILE_SYNTH_V := build/dmw_tile/results/asap7/dmw_tile/base/1_synth.v
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test cases-check ci-function ci-flow ci-early
+ci: model-test cases-check ci-function ci-checks ci-flow ci-early
 	@echo "ci: done"
 
 ci-function:
 	signoff lock
 	signoff run signoff/dmw_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_CI)/ci_top_function
 	signoff run signoff/dmw_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_CI)/ci_tile_function
+
+# Four-state run of the RTL, and its self-test on a reset taken out
+ci-checks:
+	$(MAKE) check-four-state-rtl
+	$(MAKE) check-four-state-selftest
 
 ci-flow: tile-ci
 	$(MAKE) floorplan-check-tile
