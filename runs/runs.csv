@@ -17,3 +17,4 @@ dmw_top-place-legalize,d8024f9,dmw_top,place,-216.9,,-7.9,,,12420,78008,legaliza
 dmw_top-place-first,9075b89,dmw_top,place,-209.6,-13888.7,-2.2,,,12829,79830,default ABC; 79.92 um tile; die 415.584 x 218.16; 54.2% of regions
 dmw_top-place-abc-area,3164899,dmw_top,place,-624.8,-55154.8,-9.2,,,12657,83102,ABC_AREA=1; 82.08 um tile; die 430.704 x 218.16; 49.5%; not kept
 dmw_top-place,642d2d0,dmw_top,place,-285.9,-128897.6,-8.9,,,12833,80488,default ABC; 82.08 um tile; die 426.384 x 218.16; 52.1% of regions; chains of 2082 flops
+dmw_tile-route-inputs,a0e1b5d,dmw_tile,route,187.0,0.0,-1.5,0,14,2086,15336,least input delay 25 ps and port hold without margin: 1259 hold cells; global route without overflow; detailed routing at 14 markers from pass 32 on; slack read at global route
