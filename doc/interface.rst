@@ -224,10 +224,12 @@ Scan
 port             dir    description
 ================ ====== ==========================================================
 ``scan_en``      in     shift enable, low in functional mode
-``scan_in``      in     40 chain inputs
-``scan_out``     out    40 chain outputs
+``scan_in``      in     45 chain inputs
+``scan_out``     out    45 chain outputs
 ================ ====== ==========================================================
 
 Chains 0 to ``2 NUM_TILES - 1`` run through the tiles, two for each tile. The
-others belong to the top, one clock domain each. In the RTL the scan outputs
-are tied low and the chains are inserted after synthesis.
+others belong to the top, one clock domain each. The last chain (44) holds
+the ``ring_clk`` flops and the rest hold the ``clk`` flops, at most 1,400 to a
+chain. In the RTL the top's scan outputs are tied low and its chains are
+inserted after synthesis.

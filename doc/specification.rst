@@ -324,6 +324,21 @@ one.
    and every tile has handed over the result of the previous batch. All
    tiles see ``start`` in the same cycle.
 
+The queue's SRAM stands at the west edge, so the queue drives it from
+registers only. The address and enables are registered after the queue
+chooses an access, and the write data is the staging buffer's head register,
+which holds the oldest staged record. An access reaches the macro in the
+cycle after the queue chooses it, and a written ray enters the side table at
+the end of that cycle. Read data lands in the queue's capture buffer one
+cycle after the macro's read. Issue freezes the batch's rays in the cycle of
+the height read, the first record read is chosen two cycles after that, and
+each record can be dispatched three cycles after its read was chosen. Reads
+win over staged writes until seven records wait to be written. The capture
+buffer has three entries, so a burst reads one record a cycle while the
+dispatch takes one a cycle. The batcher's loop from issue to the next issue
+is then 30 cycles when enough rays wait, inside the 32 cycles of a full
+batch.
+
 The spine carries the height block from the SRAM read to every tile's store
 in at most 6 cycles, with register stages along the spine.
 
@@ -364,6 +379,13 @@ stalled or not. A result moves in a cycle where ``res_valid`` and
 ``res_ack`` are both high. ``res_ack`` comes from a flop at the top that is
 high when the tile's spine register has room and low during a stall.
 
+The tile's ports are timed from the mean clock arrival at its registers.
+Every input comes from a spine register at the top and may arrive 400 ps
+after that point at the latest (410 ps for ``stall``), and no earlier than
+25 ps, which is the least clock to output of a top scan flop at FF after
+the early derate. Outputs leave 450 ps of the cycle to the spine. Flat
+timing over both levels checks these budgets against the real wires.
+
 The stepper tests one cell a cycle. Its compare, select and add close as a
 loop in one cycle. A walk of ``n`` cells raises ``res_valid`` ``n + 4``
 cycles after ``start``, a ray with ``miss`` set after 4 cycles and a walk
@@ -382,7 +404,7 @@ batcher's issue to the collector FIFO's write: the batcher's timers, the
 spine's broadcast, dispatch and result stages, and the arbiter. The
 registers that capture the SRAMs' read data still capture during a stall,
 because an SRAM's output is valid only in the cycle after its read, and the
-queue's capture buffer has room for the one read that can be in flight.
+queue's capture buffer has room for the two reads that can be in flight.
 The result port keeps draining the FIFO. No multicycle or false path is
 allowed on a stall or broadcast path.
 
@@ -397,8 +419,8 @@ The counts come from the flow's synthesis of each level at the slow corner.
 level           synthesized  flops     estimate     note
 =============== ============ ========= ============ ==================================
 ``dmw_tile``    12,990       1,924     24,000       38 clock gates
-``dmw_top``     64,223       14,913    16,000       tiles and SRAMs excluded
-block           272,063                400,000      16 tiles and the top
+``dmw_top``     63,272       15,493    16,000       tiles and SRAMs excluded
+block           271,112                400,000      16 tiles and the top
 =============== ============ ========= ============ ==================================
 
 The tile needs one multiplier, because the set-up unit computes the start cell
@@ -461,6 +483,8 @@ macro tree.
 
 Every flop is an ASAP7 SDFH scan flop after the floorplan. Each tile has two
 chains of 962 flops, passed straight to top ports 0 to 31. The top's own
-flops form chains on ports 32 and up, one clock domain each, stitched by
-placement. Clock gates are ASAP7 ICG cells with their test enable on
-``scan_en``.
+flops form chains on ports 32 to 44, one clock domain each, stitched by
+placement. The 343 ``ring_clk`` flops take port 44, and the compute flops
+are cut into twelve chains on ports 32 to 43, which hold at most 1,400
+flops each (1,263 at 15,493 flops). Clock gates are ASAP7 ICG cells
+with their test enable on ``scan_en``.

@@ -52,7 +52,9 @@ module dmw_batcher #(
   wire searched = quiet == 2'd3;
 
   // Gather on the oldest queued ray
-  wire gather = ~gathering & ~bursting & oldest_valid & searched & (|cfg_enable) & ~stall;
+  // Gathering may begin during a stall, which holds only its timer, so that
+  // the stall copy stays off the configuration sample.
+  wire gather = ~gathering & ~bursting & oldest_valid & searched & (|cfg_enable);
 
   // Issue once the queue's count is current for this sub-triangle and a
   // trigger holds. The previous batch must have started first, because its
@@ -63,6 +65,9 @@ module dmw_batcher #(
   wire issue = gathering & ~start_pending & settled & (match_count != 7'd0) & (enough | waited | queue_full) & ~stall;
 
   // End the burst once every record and the block are in the spine
+  // The queue registers whether candidates are left, so the flag is one
+  // cycle late after the freeze. The block comes three cycles after issue
+  // at the earliest, which covers it.
   wire reads_complete = (reads == limit) | ~candidates_left;
   wire dispatched = bursting & reads_complete & ~queue_busy & block_sent;
 
@@ -135,13 +140,17 @@ module dmw_batcher #(
       end
 
       // Read records and send the block
+      // Reads open in the cycle of the freeze, after the queue has dropped
+      // any candidate left from the last burst.
       if (issue) begin
         bursting <= 1'b1;
         reads <= 5'd0;
-        reads_open <= 1'b1;
         block_sent <= 1'b0;
         assigned <= {NUM_TILES{1'b0}};
       end else begin
+        if (reading_height) begin
+          reads_open <= 1'b1;
+        end
         if (dispatched) begin
           bursting <= 1'b0;
           reads_open <= 1'b0;
@@ -174,7 +183,7 @@ module dmw_batcher #(
   end
 
   assign match_sub = sub;
-  assign freeze = issue;
+  assign freeze = reading_height;
   assign read_enable = reads_open & ~stall;
   assign record_taken = dispatch;
   assign height_read = reading_height;

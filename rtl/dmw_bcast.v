@@ -9,6 +9,7 @@ module dmw_bcast #(
   input  wire                 stall,
   input  wire                 block_load,
   input  wire [502:0]         block_data,
+  input  wire                 record_load,
   input  wire [NUM_TILES-1:0] record_tile,
   input  wire [266:0]         record_data,
   input  wire                 start_load,
@@ -65,9 +66,13 @@ module dmw_bcast #(
     .q       (tile_bcast_data)
   );
 
+  // Load a record on every dispatch
+  // The batcher reads no more records than there are enabled tiles, so a
+  // dispatch always has a tile, and the gate need not wait for the tile's
+  // choice.
   dmw_gated_register #(.WIDTH(267)) u_record_first (
     .clk     (clk),
-    .enable  ((|record_tile) & ~stall),
+    .enable  (record_load & ~stall),
     .scan_en (scan_en),
     .d       (record_data),
     .q       (record_first_data)

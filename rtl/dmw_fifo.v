@@ -26,6 +26,13 @@ module dmw_fifo #(
   wire [DEPTH-1:0] write_select = {{(DEPTH-1){1'b0}}, push} << write_pointer;
   wire [DEPTH-1:0] read_select = {{(DEPTH-1){1'b0}}, pop} << read_pointer;
 
+  // Wrap the pointers at the last entry, which also serves a depth that is
+  // not a power of two
+  localparam [POINTER_WIDTH-1:0] LAST = DEPTH - 1;
+
+  wire [POINTER_WIDTH-1:0] write_next = (write_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+  wire [POINTER_WIDTH-1:0] read_next = (read_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+
   // Track pointers and occupancy
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -35,10 +42,10 @@ module dmw_fifo #(
       occupied <= {DEPTH{1'b0}};
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_next;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
       if (push && !pop) begin
         fill <= fill + 1'b1;

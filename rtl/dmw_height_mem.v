@@ -22,7 +22,7 @@ module dmw_height_mem (
 
   reg          ready;
   reg          held;
-  reg          accepted;
+  reg          held_before;
   wire [8:0]   held_addr;
   wire [255:0] held_data;
 
@@ -49,13 +49,13 @@ module dmw_height_mem (
     if (!rst_n) begin
       held <= 1'b0;
       ready <= 1'b0;
-      accepted <= 1'b0;
+      held_before <= 1'b0;
       looked_up <= 1'b0;
       older_seen <= 1'b0;
     end else begin
       held <= accept | (held & ~writing);
       ready <= ~accept & ~(held & ~writing);
-      accepted <= accept;
+      held_before <= held;
       looked_up <= held & ~writing;
       older_seen <= older_ray;
     end
@@ -111,6 +111,10 @@ module dmw_height_mem (
   assign hold_sub = held_addr[8:1];
   assign hold_done = writing;
   assign block_valid = captured;
-  assign height_event = accepted;
+  // Count a write when it becomes held
+  // A write is accepted only while none is held, so a rising held marks
+  // exactly the cycle after an accept, and the event needs no flop at the
+  // pin.
+  assign height_event = held & ~held_before;
 
 endmodule

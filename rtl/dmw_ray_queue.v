@@ -27,26 +27,58 @@ module dmw_ray_queue (
 );
 
   // Stage writes as {sub, tag, record}
-  wire          staged;
-  wire [274:0]  stage_head;
-  wire [3:0]    stage_count;
-  wire [7:0]    stage_valid;
-  wire [2199:0] stage_entries;
-  wire          stage_pop;
+  // The oldest staged record waits in a head register, which drives the
+  // SRAM's write data, and the others in a buffer of seven behind it. The
+  // head is refilled at the end of the cycle in which the macro writes it.
+  // A count of the records not yet chosen for a write gives the ready and
+  // the write choice from a flop.
+  reg  [3:0]    stage_count;
+  reg           head_valid;
+  reg           memory_write;
+  wire          push = in_valid & in_ready;
+  wire          writing;
+  wire          staged = |stage_count;
+  wire [274:0]  head;
+  wire [274:0]  buffer_head;
+  wire [3:0]    buffer_count;
+  wire [6:0]    buffer_valid;
+  wire [1924:0] buffer_entries;
 
-  dmw_fifo #(.WIDTH(275), .DEPTH(8), .POINTER_WIDTH(3)) u_stage (
+  wire head_free = ~head_valid | memory_write;
+  wire buffer_empty = ~|buffer_count;
+  wire head_load = head_free & (~buffer_empty | push);
+
+  dmw_fifo #(.WIDTH(275), .DEPTH(7), .POINTER_WIDTH(3)) u_stage (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push        (in_valid & in_ready),
+    .push        (push & ~(head_free & buffer_empty)),
     .push_data   ({in_sub, in_tag, in_record}),
-    .pop         (stage_pop),
-    .head_valid  (staged),
-    .head_data   (stage_head),
-    .count       (stage_count),
-    .entry_valid (stage_valid),
-    .entry_data  (stage_entries)
+    .pop         (head_free & ~buffer_empty),
+    .head_valid  (),
+    .head_data   (buffer_head),
+    .count       (buffer_count),
+    .entry_valid (buffer_valid),
+    .entry_data  (buffer_entries)
   );
+
+  dmw_gated_register #(.WIDTH(275)) u_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .d       (buffer_empty ? {in_sub, in_tag, in_record} : buffer_head),
+    .q       (head)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= 4'd0;
+      head_valid <= 1'b0;
+    end else begin
+      stage_count <= stage_count + {3'b000, push} - {3'b000, writing};
+      head_valid <= head_load | (head_valid & ~memory_write);
+    end
+  end
 
   assign in_ready = ~stage_count[3];
 
@@ -62,49 +94,84 @@ module dmw_ray_queue (
   wire [511:0]  subs;
   wire [1023:0] tags;
 
+  // Hold the batch's rays in the order of the tail at the freeze
+  // Bit i of pending is slot i places after that tail, so the oldest ray is
+  // the lowest bit. The tail passes only free slots, so the order holds
+  // while writes go on during the burst.
   reg  [63:0] pending;
-  reg  [63:0] candidate;
+  reg  [5:0]  freeze_tail;
+  reg  [5:0]  candidate_rank;
   reg         candidate_valid;
   wire [63:0] next_candidate;
-  wire        pending_any;
-  wire [5:0]  candidate_index;
+  wire [5:0]  next_rank;
+  wire        pending_any = |pending;
+  wire [5:0]  candidate_index = candidate_rank + freeze_tail;
+  wire [63:0] candidate = 64'd1 << candidate_index;
 
-  dmw_onehot_index #(.WIDTH(64), .INDEX_WIDTH(6)) u_candidate_index (
-    .onehot (candidate),
-    .index  (candidate_index)
-  );
-
-  // Count capture room, including the read in flight
+  // Count capture room from registers alone
+  // A read takes two cycles to reach the capture buffer, so two reads can
+  // be in flight. The batcher reads only in cycles without a stall, in
+  // which it also dispatches any record at the head, so the head counts as
+  // gone. Three entries then keep one read a cycle going.
+  reg        read_issued;
   reg        in_flight;
-  wire [1:0] capture_count;
-  wire       capture_pop = out_valid & out_ready;
-  wire [2:0] capture_after = {1'b0, capture_count} + {2'b00, in_flight} - {2'b00, capture_pop};
-  wire       capture_room = capture_after < 3'd2;
+  wire [2:0] capture_count;
+  wire [2:0] capture_kept = capture_count - {2'b00, |capture_count};
+  wire [3:0] capture_claimed = {1'b0, capture_kept} + {3'b000, read_issued} + {3'b000, in_flight};
+  wire       capture_room = capture_claimed <= 4'd2;
 
   // Let reads win until the staging buffer has one entry left, so that
   // set-up never waits on a burst
   wire write_urgent = (stage_count >= 4'd7) & ~tail_busy;
   wire reading = read_enable & candidate_valid & capture_room & ~write_urgent;
-  wire writing = staged & ~tail_busy & ~reading;
 
-  assign stage_pop = writing;
+  assign writing = staged & ~tail_busy & ~reading;
 
-  // Share the single port
+  // Drive the SRAM from registers
+  // The macro stands at the edge of the die, so its address, enables and
+  // write data come straight from flops that placement can put beside its
+  // pins. Every access reaches the macro one cycle after it is chosen.
+  reg         memory_enable;
+  reg  [5:0]  memory_address;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_enable <= reading | writing;
+      memory_write <= writing;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reading | writing) begin
+      memory_address <= writing ? tail : candidate_index;
+    end
+  end
+
+  wire [23:0]  write_key = head[274:251];
+  wire [250:0] memory_data = head[250:0];
+
   wire [255:0] sram_data;
 
   dmw_sram_64x256 u_sram (
     .clk   (clk),
-    .ce    (reading | writing),
-    .we    (writing),
-    .addr  (writing ? tail : candidate_index),
-    .wdata ({5'b00000, stage_head[250:0]}),
+    .ce    (memory_enable),
+    .we    (memory_write),
+    .addr  (memory_address),
+    .wdata ({5'b00000, memory_data}),
     .rdata (sram_data)
   );
 
   // Advance the tail with its one-hot form, mask and slot state
+  // A written ray enters the side table and the valid slots in the cycle
+  // of its SRAM write, from the registers that drive the macro. It is
+  // never the slot after the tail, so the full flag needs no bypass.
   wire [63:0] next_select = {tail_select[62:0], tail_select[63]};
   wire        next_busy = |(valid & next_select);
-  wire        tail_read = reading & (|(candidate & tail_select));
+  wire        tail_read = reading & (candidate_index == tail);
+  wire [63:0] install = {63'd0, memory_write} << memory_address;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +181,7 @@ module dmw_ray_queue (
       tail_mask <= {64{1'b1}};
       tail_busy <= 1'b0;
     end else begin
-      valid <= (valid & ~(candidate & {64{reading}})) | (tail_select & {64{writing}});
+      valid <= (valid & ~(candidate & {64{reading}})) | install;
       if (writing) begin
         tail <= tail + 1'b1;
         tail_select <= next_select;
@@ -135,9 +202,9 @@ module dmw_ray_queue (
     for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
       dmw_gated_register #(.WIDTH(24)) u_entry (
         .clk     (clk),
-        .enable  (writing & tail_select[entry]),
+        .enable  (install[entry]),
         .scan_en (scan_en),
-        .d       (stage_head[274:251]),
+        .d       (write_key),
         .q       ({subs[entry*8 +: 8], tags[entry*16 +: 16]})
       );
     end
@@ -149,13 +216,15 @@ module dmw_ray_queue (
   wire [63:0] stage_subs;
 
   generate
-    for (entry = 0; entry < 8; entry = entry + 1) begin : g_stage_sub
-      assign stage_subs[entry*8 +: 8] = stage_entries[entry*275 + 267 +: 8];
+    for (entry = 0; entry < 7; entry = entry + 1) begin : g_stage_sub
+      assign stage_subs[entry*8 +: 8] = buffer_entries[entry*275 + 267 +: 8];
     end
   endgenerate
 
+  assign stage_subs[63:56] = head[274:267];
+
   dmw_sub_match #(.ENTRIES(8)) u_stage_match (
-    .valid (stage_valid),
+    .valid ({head_valid, buffer_valid}),
     .subs  (stage_subs),
     .key   (query_sub),
     .hits  (),
@@ -170,24 +239,85 @@ module dmw_ray_queue (
     .hit   (table_hit)
   );
 
+  // The head stays valid through its write, so no ray falls between the
+  // staging buffer and the side table
   assign query_hit = stage_hit | table_hit;
 
-  // Find the oldest ray in two stages
-  wire [63:0] oldest_grant;
-  wire        oldest_found;
+  // Find the oldest ray in groups of eight slots
+  // Each group registers its own first ray at or after the tail and its
+  // first ray overall, and the next stage picks the group. The search is
+  // three stages deep, which the batcher's wait after a burst covers.
+  wire [63:0] upper_request = valid & tail_mask;
+  wire [63:0] upper_grant;
+  wire [63:0] lower_grant;
+  reg  [63:0] upper_first;
+  reg  [63:0] lower_first;
+  reg  [7:0]  upper_groups;
+  reg  [7:0]  lower_groups;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_oldest_group
+      dmw_find_first #(.WIDTH(8)) u_upper (
+        .request (upper_request[entry*8 +: 8]),
+        .grant   (upper_grant[entry*8 +: 8])
+      );
+
+      dmw_find_first #(.WIDTH(8)) u_lower (
+        .request (valid[entry*8 +: 8]),
+        .grant   (lower_grant[entry*8 +: 8])
+      );
+    end
+  endgenerate
+
+  integer group_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      upper_first <= 64'd0;
+      lower_first <= 64'd0;
+      upper_groups <= 8'd0;
+      lower_groups <= 8'd0;
+    end else begin
+      upper_first <= upper_grant;
+      lower_first <= lower_grant;
+      for (group_index = 0; group_index < 8; group_index = group_index + 1) begin
+        upper_groups[group_index] <= |upper_request[group_index*8 +: 8];
+        lower_groups[group_index] <= |valid[group_index*8 +: 8];
+      end
+    end
+  end
+
+  // Prefer the groups at or after the tail
+  wire [7:0]  upper_group;
+  wire [7:0]  lower_group;
+  reg  [63:0] oldest_grant;
+
+  dmw_find_first #(.WIDTH(8)) u_upper_group (
+    .request (upper_groups),
+    .grant   (upper_group)
+  );
+
+  dmw_find_first #(.WIDTH(8)) u_lower_group (
+    .request (lower_groups),
+    .grant   (lower_group)
+  );
+
+  always @(*) begin
+    for (group_index = 0; group_index < 8; group_index = group_index + 1) begin
+      if (|upper_groups) begin
+        oldest_grant[group_index*8 +: 8] = upper_first[group_index*8 +: 8] & {8{upper_group[group_index]}};
+      end else begin
+        oldest_grant[group_index*8 +: 8] = lower_first[group_index*8 +: 8] & {8{lower_group[group_index]}};
+      end
+    end
+  end
+
   reg  [63:0] oldest_slot;
   reg         oldest_any;
   reg  [7:0]  oldest_sub_reg;
   reg         oldest_valid_reg;
   reg  [7:0]  oldest_pick;
   integer     oldest_index;
-
-  dmw_find_wrap #(.WIDTH(64)) u_oldest (
-    .request    (valid),
-    .start_mask (tail_mask),
-    .grant      (oldest_grant),
-    .found      (oldest_found)
-  );
 
   always @(*) begin
     oldest_pick = 8'd0;
@@ -204,7 +334,7 @@ module dmw_ray_queue (
       oldest_valid_reg <= 1'b0;
     end else begin
       oldest_slot <= oldest_grant;
-      oldest_any <= oldest_found;
+      oldest_any <= |lower_groups;
       oldest_sub_reg <= oldest_pick;
       oldest_valid_reg <= oldest_any;
     end
@@ -260,67 +390,103 @@ module dmw_ray_queue (
 
   // Freeze the batch's rays when its heights are read. A ray that arrives
   // later may follow a height write, so it waits for the next batch.
-  dmw_find_wrap #(.WIDTH(64)) u_next (
-    .request    (pending),
-    .start_mask (tail_mask),
-    .grant      (next_candidate),
-    .found      (pending_any)
+  wire [127:0] matching_twice = {matching, matching};
+  wire [127:0] matching_turned = matching_twice >> tail;
+
+  // Find the lowest pending bit in groups of eight
+  wire [7:0]  pending_groups;
+  wire [7:0]  first_group;
+  wire [63:0] group_grant;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_pending_group
+      assign pending_groups[entry] = |pending[entry*8 +: 8];
+
+      dmw_find_first #(.WIDTH(8)) u_first (
+        .request (pending[entry*8 +: 8]),
+        .grant   (group_grant[entry*8 +: 8])
+      );
+
+      assign next_candidate[entry*8 +: 8] = group_grant[entry*8 +: 8] & {8{first_group[entry]}};
+    end
+  endgenerate
+
+  dmw_find_first #(.WIDTH(8)) u_first_group (
+    .request (pending_groups),
+    .grant   (first_group)
+  );
+
+  dmw_onehot_index #(.WIDTH(64), .INDEX_WIDTH(6)) u_next_rank (
+    .onehot (next_candidate),
+    .index  (next_rank)
   );
 
   // Find each read one cycle ahead
+  // Whether candidates are left is registered from the next state, so that
+  // the batcher sees it from a flop.
+  wire candidate_load = reading | ~candidate_valid;
+  reg  left_reg;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       pending <= 64'd0;
-      candidate <= 64'd0;
+      freeze_tail <= 6'd0;
+      candidate_rank <= 6'd0;
       candidate_valid <= 1'b0;
+      left_reg <= 1'b0;
     end else if (freeze) begin
-      pending <= matching;
-      candidate <= 64'd0;
+      pending <= matching_turned[63:0];
+      freeze_tail <= tail;
       candidate_valid <= 1'b0;
-    end else if (reading || !candidate_valid) begin
+      left_reg <= |matching;
+    end else if (candidate_load) begin
       pending <= pending & ~next_candidate;
-      candidate <= next_candidate;
+      candidate_rank <= next_rank;
       candidate_valid <= pending_any;
+      left_reg <= pending_any;
+    end else begin
+      left_reg <= candidate_valid | pending_any;
     end
   end
 
   assign read_done = reading;
-  assign candidates_left = candidate_valid | pending_any;
+  assign candidates_left = left_reg;
 
   // Carry the tag beside the read
-  reg [15:0] read_tag;
-  reg [15:0] tag_pick;
-  integer    tag_index;
-
-  always @(*) begin
-    tag_pick = 16'd0;
-    for (tag_index = 0; tag_index < 64; tag_index = tag_index + 1) begin
-      tag_pick = tag_pick | (tags[tag_index*16 +: 16] & {16{candidate[tag_index]}});
-    end
-  end
+  reg  [15:0] issued_tag;
+  reg  [15:0] read_tag;
+  wire [15:0] tag_pick = tags[candidate_index*16 +: 16];
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      read_issued <= 1'b0;
       in_flight <= 1'b0;
     end else begin
-      in_flight <= reading;
+      read_issued <= reading;
+      in_flight <= read_issued;
     end
   end
 
   always @(posedge clk) begin
     if (reading) begin
-      read_tag <= tag_pick;
+      issued_tag <= tag_pick;
     end
   end
 
-  // Capture every read in the next cycle, stall or not
-  dmw_fifo #(.WIDTH(267), .DEPTH(2), .POINTER_WIDTH(1)) u_capture (
+  always @(posedge clk) begin
+    if (read_issued) begin
+      read_tag <= issued_tag;
+    end
+  end
+
+  // Capture every read in the cycle after the macro's, stall or not
+  dmw_fifo #(.WIDTH(267), .DEPTH(3), .POINTER_WIDTH(2)) u_capture (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .push        (in_flight),
     .push_data   ({read_tag, sram_data[250:0]}),
-    .pop         (capture_pop),
+    .pop         (out_valid & out_ready),
     .head_valid  (out_valid),
     .head_data   (out_data),
     .count       (capture_count),
@@ -328,6 +494,6 @@ module dmw_ray_queue (
     .entry_data  ()
   );
 
-  assign busy = in_flight | out_valid;
+  assign busy = read_issued | in_flight | out_valid;
 
 endmodule

@@ -7,7 +7,8 @@ module dmw_recip (
   input  wire        enable,
   input  wire [47:0] a,
   output reg  [23:0] y,
-  output reg  [5:0]  p
+  output reg  [5:0]  p,
+  output wire [5:0]  p_early
 );
 
   wire gated_clk;
@@ -20,8 +21,17 @@ module dmw_recip (
     .gated_clk (gated_clk)
   );
 
+  // Register the operand
+  // The operand is given a cycle ahead, so that its select stays out of
+  // the normalization.
+  reg [47:0] operand;
+
+  always @(posedge gated_clk) begin
+    operand <= a;
+  end
+
   // Find the leading one with a tree of 2:1 choices
-  wire [63:0] padded = {16'h0000, a};
+  wire [63:0] padded = {16'h0000, operand};
   wire [63:0] found_0 = padded;
   wire [31:0] found_1;
   wire [15:0] found_2;
@@ -71,7 +81,15 @@ module dmw_recip (
   assign position_6 = {found_5[1], found_5[1] ? position_5[9:5] : position_5[4:0]};
 
   // Normalize so that the leading one lands on bit 63
-  wire [63:0] normalized = padded << (~position_6);
+  // The shifts go from the largest down, because the tree settles the high
+  // bits of the position first.
+  wire [5:0]  shift = ~position_6;
+  wire [63:0] shifted_32 = shift[5] ? {padded[31:0], 32'h00000000} : padded;
+  wire [63:0] shifted_16 = shift[4] ? {shifted_32[47:0], 16'h0000} : shifted_32;
+  wire [63:0] shifted_8 = shift[3] ? {shifted_16[55:0], 8'h00} : shifted_16;
+  wire [63:0] shifted_4 = shift[2] ? {shifted_8[59:0], 4'h0} : shifted_8;
+  wire [63:0] shifted_2 = shift[1] ? {shifted_4[61:0], 2'b00} : shifted_4;
+  wire [63:0] normalized = shift[0] ? {shifted_2[62:0], 1'b0} : shifted_2;
 
   reg [23:0] mantissa_1;
   reg [5:0]  lead_1;
@@ -108,11 +126,12 @@ module dmw_recip (
     .EXTRA_ROWS (1),
     .WIDTH      (40)
   ) u_error (
-    .clk     (gated_clk),
-    .a       (mantissa_2),
-    .b       (seed_2),
-    .extra   (40'h0),
-    .product (error_product)
+    .clk        (gated_clk),
+    .recode_clk (1'b0),
+    .a          (mantissa_2),
+    .b          (seed_2),
+    .extra      (40'h0),
+    .product    (error_product)
   );
 
   reg [15:0] seed_3;
@@ -143,11 +162,12 @@ module dmw_recip (
     .EXTRA_ROWS (1),
     .WIDTH      (40)
   ) u_refine (
-    .clk     (gated_clk),
-    .a       (error_inverse_4),
-    .b       (seed_4),
-    .extra   ({24'h000000, seed_4}),
-    .product (refined_product)
+    .clk        (gated_clk),
+    .recode_clk (1'b0),
+    .a          (error_inverse_4),
+    .b          (seed_4),
+    .extra      ({24'h000000, seed_4}),
+    .product    (refined_product)
   );
 
   reg [5:0] lead_5;
@@ -157,9 +177,12 @@ module dmw_recip (
   end
 
   // Register the result
+  // p is also shown a cycle early, for users that decode it.
   always @(posedge gated_clk) begin
     y <= refined_product[38:15];
     p <= lead_5;
   end
+
+  assign p_early = lead_5;
 
 endmodule

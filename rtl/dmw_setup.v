@@ -104,11 +104,44 @@ module dmw_setup (
   assign in_ready = ~held & rst_n;
   assign out_valid = valid[LAST];
 
+  // Copy the phase for each group of operand selects
+  // Each copy toggles with phase and drives only the selects of one unit,
+  // so that no select net spans the unit. The copies are kept apart in
+  // synthesis.
+  localparam PHASE_RECIP = 0;
+  localparam PHASE_UNIT1 = 1;
+  localparam PHASE_UNIT2 = 2;
+  localparam PHASE_UNIT3 = 3;
+  localparam PHASE_UNIT4 = 4;
+  localparam PHASE_UNIT5 = 5;
+  localparam PHASE_COPIES = 6;
+
+  wire [PHASE_COPIES-1:0] phase_copy;
+  genvar copy;
+
+  generate
+    for (copy = 0; copy < PHASE_COPIES; copy = copy + 1) begin : g_phase
+      reg phase_register;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          phase_register <= 1'b0;
+        end else if (advance) begin
+          phase_register <= ~phase_register;
+        end
+      end
+
+      assign phase_copy[copy] = phase_register;
+    end
+  endgenerate
+
   // Gate each register group
-  localparam [LAST:1] STAGE_USED = 21'b1_1111_1111_1101_1101_0111;
+  localparam [LAST:1] STAGE_USED = 21'b1_1111_1111_1111_1101_0101;
 
   wire          input_clock;
   wire [LAST:1] stage_clock;
+  wire          unit1_operand_clock;
   wire          unit1_clock;
   wire          unit2_operand_clock;
   wire          unit2_clock;
@@ -145,6 +178,14 @@ module dmw_setup (
       end
     end
   endgenerate
+
+  dmw_clock_gate u_unit1_operand_gate (
+    .clk       (clk),
+    .enable    (advance & (held | accept | occupied[8])),
+    .reset     (~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (unit1_operand_clock)
+  );
 
   dmw_clock_gate u_unit1_gate (
     .clk       (clk),
@@ -237,58 +278,55 @@ module dmw_setup (
   wire [23:0] dy_0 = ray_0[119:96];
 
   // Classify the rates
+  // |ds| is picked from ds and ds - 1, formed side by side, since -ds is
+  // the complement of ds - 1.
   wire [24:0] ds_0 = {dx_0[23], dx_0} + {dy_0[23], dy_0};
-  wire [24:0] ds_magnitude_0 = ds_0[24] ? -ds_0 : ds_0;
+  wire [24:0] ds_less_0 = {dx_0[23], dx_0} + {dy_0[23], dy_0} + {25{1'b1}};
+  wire [24:0] ds_magnitude_0 = ds_0[24] ? ~ds_less_0 : ds_0;
   wire [5:0]  flags_0 = {ds_0[24], ds_0 == 25'h0, dy_0[23], dy_0 == 24'h0, dx_0[23], dx_0 == 24'h0};
-
-  // Take ones' complement magnitudes
-  //
-  // A negative rate is one short here. The missing 1 times the other factor
-  // enters the product as an extra row, which saves an incrementer.
-  wire [22:0] du_ones_0 = dx_0[22:0] ^ {23{dx_0[23]}};
-  wire [22:0] dv_ones_0 = dy_0[22:0] ^ {23{dy_0[23]}};
 
   reg [215:0] ray_1;
   reg [5:0]   flags_1;
-  reg [24:0]  ds_magnitude_1;
 
   always @(posedge stage_clock[1]) begin
     ray_1 <= ray_0;
     flags_1 <= flags_0;
-    ds_magnitude_1 <= ds_magnitude_0;
   end
 
   // Share unit 1 between |du dv| (stage 0) and the w clip product (stage 9)
-  wire [25:0]  unit1_a;
-  wire [22:0]  unit1_b;
-  wire [149:0] unit1_extra;
-  wire [49:0]  unit1_product;
+  //
+  // Every operand of unit 1 comes from a register loaded in the cycle
+  // before, so that the unit can stand apart from both of its stages.
+  reg  [22:0] unit1_multiplicand;
+  wire [25:0] unit1_multiplier;
+  reg  [22:0] unit1_row_1;
+  reg  [22:0] unit1_row_2;
+  reg         unit1_row_3;
+  wire [49:0] unit1_product;
 
   dmw_setup_mult #(
-    .A_WIDTH    (26),
-    .B_WIDTH    (23),
-    .A_SIGNED   (1),
+    .A_WIDTH    (24),
+    .B_WIDTH    (26),
+    .B_SIGNED   (1),
     .EXTRA_ROWS (3),
-    .WIDTH      (50)
+    .WIDTH      (50),
+    .B_AHEAD    (1)
   ) u_unit1 (
     .clk        (unit1_clock),
-    .recode_clk (1'b0),
-    .a          (unit1_a),
-    .b          (unit1_b),
-    .extra      (unit1_extra),
+    .recode_clk (unit1_operand_clock),
+    .a          ({1'b0, unit1_multiplicand}),
+    .b          (unit1_multiplier),
+    .extra      ({49'h0, unit1_row_3, 27'h0, unit1_row_2, 27'h0, unit1_row_1}),
     .product    (unit1_product)
   );
 
-  reg [46:0] a1_2;
-
-  always @(posedge stage_clock[2]) begin
-    a1_2 <= unit1_product[46:0];
-  end
-
   // Issue a2 in stage 1 and a1 in stage 2
-  wire [47:0] recip_a = phase ? {3'b000, ds_magnitude_1, 20'h00000} : {1'b0, a1_2};
+  // The reciprocal registers its operand, so each is given in the stage
+  // before: a2 in stage 0 and a1, the sum of unit 1, in stage 1.
+  wire [47:0] recip_a = phase_copy[PHASE_RECIP] ? {1'b0, unit1_product[46:0]} : {3'b000, ds_magnitude_0, 20'h00000};
   wire [23:0] recip_y;
   wire [5:0]  recip_p;
+  wire [5:0]  recip_p_early;
 
   dmw_recip u_recip (
     .clk     (clk),
@@ -297,7 +335,8 @@ module dmw_setup (
     .enable  (advance),
     .a       (recip_a),
     .y       (recip_y),
-    .p       (recip_p)
+    .p       (recip_p),
+    .p_early (recip_p_early)
   );
 
   // Carry the ray while the reciprocal works
@@ -335,6 +374,19 @@ module dmw_setup (
     rinc_saturated_8 <= rinc_saturated_7;
   end
 
+  // Set up the rounding term 2^(p1-14) of mulinc in stage 7
+  // The reciprocal shows p1 a cycle before y1, and unit 2 uses the row in
+  // both of its stages.
+  reg [5:0] unit2_round_shift;
+  reg       unit2_round_used;
+
+  always @(posedge stage_clock[8]) begin
+    unit2_round_shift <= recip_p_early - 6'd14;
+    unit2_round_used <= recip_p_early >= 6'd14;
+  end
+
+  wire [47:0] unit2_round = {47'd0, unit2_round_used} << unit2_round_shift;
+
   // Round rinc into incw (stage 8)
   wire [24:0] rinc_rounded = {1'b0, rinc_shifted_8} + 25'h1;
   wire [23:0] incw_8 = (rinc_saturated_8 | rinc_rounded[24]) ? SATP : {1'b0, rinc_rounded[23:1]};
@@ -348,11 +400,20 @@ module dmw_setup (
   wire [25:0] w_factor_7 = ds_positive_7 ? w_above_7 : w_below_7;
   wire        w_outside_7 = flags_7[DS_ZERO] & ~w_below_7[25] & (w_below_7 != 26'h0);
 
+  // Register the w factor at the end of stage 7, although ray_7 holds
+  // through stage 8, so that the sums and unit 1 each have a cycle
+  reg [25:0] w_factor_8;
+  reg        w_outside_8;
+
+  always @(posedge stage_clock[8]) begin
+    w_factor_8 <= w_factor_7;
+    w_outside_8 <= w_outside_7;
+  end
+
   reg [215:0] ray_9;
   reg [5:0]   flags_9;
   reg [23:0]  y1_9;
   reg [5:0]   p1_9;
-  reg [25:0]  w_factor_9;
   reg         w_outside_9;
   reg [23:0]  incw_9;
 
@@ -361,8 +422,7 @@ module dmw_setup (
     flags_9 <= flags_7;
     y1_9 <= recip_y;
     p1_9 <= recip_p;
-    w_factor_9 <= w_factor_7;
-    w_outside_9 <= w_outside_7;
+    w_outside_9 <= w_outside_8;
     incw_9 <= incw_8;
   end
 
@@ -375,23 +435,21 @@ module dmw_setup (
   wire [22:0] dv_ones_7 = ray_7[118:96] ^ {23{ray_7[119]}};
   wire [22:0] du_ones_7 = ray_7[94:72] ^ {23{ray_7[95]}};
 
-  wire [22:0] unit2_b = phase ? dv_ones_7 : du_ones_7;
+  wire [22:0] unit2_b = phase_copy[PHASE_UNIT2] ? dv_ones_7 : du_ones_7;
 
   reg        unit2_negative;
   reg        unit2_second;
 
   always @(posedge unit2_operand_clock) begin
-    unit2_negative <= phase ? flags_7[DV_NEGATIVE] : flags_7[DU_NEGATIVE];
-    unit2_second <= ~phase;
+    unit2_negative <= phase_copy[PHASE_UNIT2] ? flags_7[DV_NEGATIVE] : flags_7[DU_NEGATIVE];
+    unit2_second <= ~phase_copy[PHASE_UNIT2];
   end
 
   // Multiply y1 by |dv| (stage 8) and by |du| (stage 9)
   //
-  // The rounding term 2^(p1-14) of mulinc enters as a row, so that only a
-  // shift is left after the sum. A p1 of 13 or less always saturates.
+  // The rounding term of mulinc enters as a row, so that only a shift is
+  // left after the sum. A p1 of 13 or less always saturates.
   wire [23:0] unit2_a = unit2_second ? y1_9 : recip_y;
-  wire [5:0]  unit2_p = unit2_second ? p1_9 : recip_p;
-  wire [47:0] unit2_round = (unit2_p >= 6'd14) ? (48'h1 << (unit2_p - 6'd14)) : 48'h0;
   wire [47:0] unit2_product;
 
   dmw_setup_mult #(
@@ -415,23 +473,44 @@ module dmw_setup (
     quotient <= unit2_product;
   end
 
-  // Select the operands of unit 1
+  // Load the operands of unit 1 a cycle ahead
   //
+  // Ahead of stage 0 the rates come from the held ray, or from the input
+  // when the ray arrives in that cycle, and ahead of stage 9 from stage 8.
+  // A negative rate is one short as a ones' complement magnitude, and the
+  // missing 1 times the other factor enters the product as an extra row.
+  wire         unit1_next_second = ~phase_copy[PHASE_UNIT1];
+  wire [215:0] next_ray = held ? ray_0 : in_ray;
+  wire         next_dx_negative = next_ray[95];
+  wire         next_dy_negative = next_ray[119];
+  wire [22:0]  next_du_ones = next_ray[94:72] ^ {23{next_dx_negative}};
+  wire [22:0]  next_dv_ones = next_ray[118:96] ^ {23{next_dy_negative}};
+
   // rnd(p, 17) of a signed product is (p + 2^16 - s) >> 17, with s set for
   // a negative product, so the rounding constant is one row.
-  wire [22:0] unit1_round = {6'h00, ~w_factor_9[25], {16{w_factor_9[25]}}};
+  wire [22:0] unit1_round = {6'h00, ~w_factor_8[25], {16{w_factor_8[25]}}};
 
-  assign unit1_a = phase ? w_factor_9 : {3'b000, du_ones_0};
-  assign unit1_b = phase ? incw_9[22:0] : dv_ones_0;
-  assign unit1_extra[49:0] = phase ? {27'h0, unit1_round} : {27'h0, du_ones_0 & {23{dy_0[23]}}};
-  assign unit1_extra[99:50] = phase ? 50'h0 : {27'h0, dv_ones_0 & {23{dx_0[23]}}};
-  assign unit1_extra[149:100] = phase ? 50'h0 : {49'h0, dx_0[23] & dy_0[23]};
+  assign unit1_multiplier = unit1_next_second ? w_factor_8 : {3'b000, next_dv_ones};
+
+  always @(posedge unit1_operand_clock) begin
+    unit1_multiplicand <= unit1_next_second ? incw_8[22:0] : next_du_ones;
+    unit1_row_1 <= unit1_next_second ? unit1_round : next_du_ones & {23{next_dy_negative}};
+    unit1_row_2 <= unit1_next_second ? 23'h000000 : next_dv_ones & {23{next_dx_negative}};
+    unit1_row_3 <= ~unit1_next_second & next_dx_negative & next_dy_negative;
+  end
 
   // Shift mulinc into place (stages 10 and 11)
-  reg  [5:0]  p1_11;
-  wire [5:0]  mulinc_p = phase ? p1_11 : p1_9;
-  wire [47:0] mulinc_shifted = quotient >> (mulinc_p - 6'd13);
-  wire        mulinc_saturated = (mulinc_p <= 6'd13) | (mulinc_shifted[47:23] != 25'h0);
+  // Both increments of a ray share p1, so its shift is set up in stage 9.
+  reg [5:0] mulinc_shift;
+  reg       mulinc_small;
+
+  always @(posedge stage_clock[10]) begin
+    mulinc_shift <= p1_9 - 6'd13;
+    mulinc_small <= p1_9 <= 6'd13;
+  end
+
+  wire [47:0] mulinc_shifted = quotient >> mulinc_shift;
+  wire        mulinc_saturated = mulinc_small | (mulinc_shifted[47:23] != 25'h0);
   wire [23:0] mulinc = mulinc_saturated ? SATP : {1'b0, mulinc_shifted[22:0]};
 
   wire [23:0] incu_10 = flags_9[DU_ZERO] ? SATP : flags_9[DV_ZERO] ? incw_9 : mulinc;
@@ -448,7 +527,6 @@ module dmw_setup (
     ray_11 <= ray_9;
     flags_11 <= flags_9;
     w_outside_11 <= w_outside_9;
-    p1_11 <= p1_9;
     incw_11 <= incw_9;
     incu_11 <= incu_10;
     tw_11 <= tw_10;
@@ -470,9 +548,9 @@ module dmw_setup (
   wire [23:0] oy_11 = ray_11[47:24];
   wire        du_positive_11 = ~flags_11[DU_NEGATIVE] & ~flags_11[DU_ZERO];
   wire        dv_positive_11 = ~flags_11[DV_NEGATIVE] & ~flags_11[DV_ZERO];
-  wire        unit3_negate = phase ? du_positive_11 : dv_positive_11;
-  wire [23:0] unit3_origin = phase ? ox_11 : oy_11;
-  wire [22:0] unit3_increment = phase ? incu_11[22:0] : incv_12[22:0];
+  wire        unit3_negate = phase_copy[PHASE_UNIT3] ? du_positive_11 : dv_positive_11;
+  wire [23:0] unit3_origin = phase_copy[PHASE_UNIT3] ? ox_11 : oy_11;
+  wire [22:0] unit3_increment = phase_copy[PHASE_UNIT3] ? incu_11[22:0] : incv_12[22:0];
   wire        unit3_sign = unit3_origin[23] ^ unit3_negate;
   wire [47:0] unit3_round = {31'h0, ~unit3_sign, {16{unit3_sign}}};
   wire [47:0] unit3_product;
@@ -631,11 +709,11 @@ module dmw_setup (
   wire [23:0] oy_15 = ray_15[47:24];
   wire [23:0] dx_15 = ray_15[95:72];
   wire [23:0] dy_15 = ray_15[119:96];
-  wire [23:0] unit4_rate = phase ? dx_15 : dy_15;
+  wire [23:0] unit4_rate = phase_copy[PHASE_UNIT4] ? dx_15 : dy_15;
 
   // Pick the rate of the next stage, dx from ray_13 and dy from ray_15
-  wire [23:0] unit4_next_rate = phase ? ray_15[119:96] : ray_13[95:72];
-  wire [23:0] unit4_origin = phase ? ox_15 : oy_15;
+  wire [23:0] unit4_next_rate = phase_copy[PHASE_UNIT4] ? ray_15[119:96] : ray_13[95:72];
+  wire [23:0] unit4_origin = phase_copy[PHASE_UNIT4] ? ox_15 : oy_15;
   wire        unit4_sign = te_15[23] ^ unit4_rate[23];
   wire [47:0] unit4_addend = {{4{unit4_origin[23]}}, unit4_origin, ~unit4_sign, {19{unit4_sign}}};
   wire [47:0] unit4_product;
@@ -746,15 +824,17 @@ module dmw_setup (
   // Find the first crossings, u in stage 18 and v and w in stage 19
   //
   // te + ((dist inc + 2^16) >> 17) is computed as (dist inc + te 2^17 + 2^16) >> 17.
-  // Unit 5 takes its distance a cycle early, like unit 2 its rate.
-  reg unit5_second;
+  // Unit 5 takes all of its operands a cycle early, like unit 1. Both of
+  // its stages serve one ray, whose te_17 holds until the second is loaded.
+  reg [22:0] unit5_increment;
+  reg [23:0] unit5_time;
 
   always @(posedge unit5_operand_clock) begin
-    unit5_second <= ~phase;
+    unit5_increment <= phase_copy[PHASE_UNIT5] ? incu_17[22:0] : incv_18[22:0];
+    unit5_time <= te_17;
   end
 
-  wire [17:0] unit5_next_distance = phase ? dist_u_17 : dist_v_18;
-  wire [23:0] unit5_time = unit5_second ? te_19 : te_17;
+  wire [17:0] unit5_next_distance = phase_copy[PHASE_UNIT5] ? dist_u_17 : dist_v_18;
   wire [41:0] unit5_addend = {unit5_time[23], unit5_time, 17'h10000};
   wire [41:0] unit6_addend = {te_19[23], te_19, 17'h10000};
   wire [41:0] unit5_product;
@@ -769,7 +849,7 @@ module dmw_setup (
   ) u_unit5 (
     .clk        (unit5_clock),
     .recode_clk (unit5_operand_clock),
-    .a          (unit5_second ? incv_18[22:0] : incu_17[22:0]),
+    .a          (unit5_increment),
     .b          (unit5_next_distance),
     .extra      (unit5_addend),
     .product    (unit5_product)

@@ -148,6 +148,8 @@ module dmw_setup_mult #(
     end
 
     // Place the +1 of negative digits in the constant row, below its lowest bit
+    // The row is an OR, so every +1 must fall on a bit that the correction
+    // leaves clear. With an even A_WIDTH the correction holds odd bits only.
     assign tree[CONSTANT_ROW*WIDTH +: WIDTH] = CORRECTION | negate_bits;
     assign tree[(CONSTANT_ROW+1)*WIDTH +: EXTRA_ROWS*WIDTH] = extra;
 

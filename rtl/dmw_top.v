@@ -22,8 +22,8 @@ module dmw_top #(
   output wire         ring_out_valid,
   output wire [39:0]  ring_out_data,
   input  wire         scan_en,
-  input  wire [39:0]  scan_in,
-  output wire [39:0]  scan_out
+  input  wire [44:0]  scan_in,
+  output wire [44:0]  scan_out
 );
 
   localparam GROUPS = (NUM_TILES + 3) / 4;
@@ -300,6 +300,7 @@ module dmw_top #(
     .stall            (stall[STALL_SPINE]),
     .block_load       (block_taken),
     .block_data       ({batch_timeout, block_heights}),
+    .record_load      (record_taken),
     .record_tile      (dispatch_tile),
     .record_data      (record_data),
     .start_load       (start),
@@ -360,7 +361,7 @@ module dmw_top #(
   endgenerate
 
   // Tie off the top's own chains, which are stitched after synthesis
-  assign scan_out[39:NUM_TILES*2] = {(40-NUM_TILES*2){1'b0}};
+  assign scan_out[44:NUM_TILES*2] = {(45-NUM_TILES*2){1'b0}};
 
   // Count the steps from registered step outputs
   reg [NUM_TILES-1:0] step_seen;

@@ -35,7 +35,7 @@ lib = { slow = "build/dmw_tile/views/dmw_tile_slow.lib", typical = "build/dmw_ti
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+reason = "scan flops are swapped in after floorplan; ports 0 to 31 carry the tiles' own chains, and the top's thirteen chains on ports 32 to 44 are stitched after global placement"
 
 # Ports the specification does not budget
 # Clocks, resets and scan ports, and every port in shift mode, where the

@@ -106,8 +106,8 @@ module dmw_tb;
 
   // Scan
   logic scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [44:0] scan_in = '0;
+  wire [44:0] scan_out;
 
   dmw_top dut (
     .clk            (clk),
