@@ -57,16 +57,17 @@ set_output_delay {*}$outside -max 530 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Scan on the compute clock
-# Half of the shift cycle is left outside. Chains 0 to 38 run on clk;
-# chain 39 holds the ring domain.
+# Half of the shift cycle is left outside. The last chain holds the ring
+# domain and every other chain runs on clk.
 set compute_scan_in {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend compute_scan_in [get_ports "scan_in\[$chain\]"]
   lappend compute_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set ring_scan_in [get_ports {scan_in[39]}]
-set ring_scan_out [get_ports {scan_out[39]}]
+set ring_scan_in [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
 set_input_delay {*}$outside -max 5000 $compute_scan_in
 set_input_delay {*}$outside -min 0 $compute_scan_in
 set_output_delay {*}$outside -max 5000 $compute_scan_out
