@@ -12,48 +12,52 @@ SRAM macros, using OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed dmw_top: SRAM column on the west edge, nine and seven tiles around the spine, the keep-out pocket in the north-east corner](doc/images/dmw_top_placed.png)
 
-The placed top of run `dmw_top-place` (RTL of commit 5e417e6, flow of 642d2d0): cells of the
-top's own regions in grey, the sixteen tiles as hard blocks, the three SRAMs
-on the west edge.
+The placed top of run `dmw_top-place-head` (RTL of commit 2dded8b): cells of
+the top's own regions in grey, the sixteen tiles as hard blocks, the three
+SRAMs on the west edge.
 
-**Not signed off.** Both levels are synthesized at full size and placed on the designed
-floorplan, and the bench passes with mutants and full coverage. The tile
-meets placed timing; the top misses it by 286 ps in the queue's SRAM
-address path and in set-up. Set-up's multiplier operands have since been
-recoded a cycle ahead (commit b00a016, checked by the bench, coverage
-and mutants, not yet placed at the top). The tile's first routing attempt
-stopped at about 18,000 violations beside its pin edge, so no level has a
-routed database or a sign-off verdict. The figures below name the run and
-commit that made them.
+**Not signed off.** Both levels are synthesized at full size and placed on
+the designed floorplan, and the bench passes with mutants and full coverage.
+The top's RTL was reworked for placed timing (commit 2dded8b): the queue now
+drives its SRAM from registers beside the macro, its searches are parallel,
+and set-up's operands are loaded a stage ahead. Placed without repair, the
+top still misses by 270 ps on the queue's read and write choice. The
+top's clock tree, built on the earlier placement, closes setup and hold
+after repair. The tile's routing came down from about 18,000 markers to 14
+once its input hold cells left the pin edge, but it has not finished, so
+neither level has a routed database, a GDS or a sign-off verdict yet. The
+figures below name the run and commit that made them.
 
 ## Targets and results
 
 | item | specification | measured | run, commit |
 |---|---|---|---|
-| tiles | 12 to 16 | 16 | bench `workload`, a8f2211 |
-| batch rate | one 16-ray batch per 32 cycles | 31.9 cycles a batch | bench `workload`, a8f2211 |
-| step rate | 16 steps a cycle | 16 (PEAK), mean 6.23 | bench `workload`, a8f2211 |
-| results against the model | bit for bit | nine runs pass, every tag once | `signoff run --only bench`, a8f2211 |
-| coverage | 90% lines and branches | 100% and 100% | `ci_top_function`, a8f2211 |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20 (a8f2211), 27 and 18 again after the set-up change; tile draw passes | `ci_top_function`, `setupfix_fn`, `ci_tile_function` |
+| tiles | 12 to 16 | 16 | bench `workload`, 2dded8b |
+| batch rate | one 16-ray batch per 32 cycles | 31.9 cycles a batch | bench `workload`, 2dded8b |
+| step rate | 16 steps a cycle | 16 (PEAK), mean 6.23 | bench `workload`, 2dded8b |
+| results against the model | bit for bit | nine runs pass, every tag once | `signoff run --only bench`, 2dded8b |
+| coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, 2dded8b |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20; tile draw passes | `signoff run --only mutants`, 2dded8b |
 | tile size | about 24,000 cells | 12,990 synthesized | `dmw_tile-place`, 8ae03b4 |
-| top size | about 16,000 cells (limit 48,000) | 64,223 synthesized, 80,488 placed | `dmw_top-place`, 5e417e6 |
-| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +252.6 ps, TNS 0 | `dmw_tile-place`, 8ae03b4 |
-| clock, top | as above | -285.9 ps, TNS -128.9 ns (functional mode) | `dmw_top-place`, 5e417e6 |
-| hold at FF | met | tile +9.9 ps after the clock tree; top -8.9 ps with ideal clocks | `dmw_tile-cts`, `dmw_top-place` |
-| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on the tile | `ci_tile_early` |
-| port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival; `signoff --early` sdc passes on the top's netlist | `ci_top_early` |
-| skew | 100 ps across top and tiles | tile flop spread 24.2 ps at SS; top not built | `dmw_tile-cts` |
-| SLVT share | at most 35% | tile 0%, top 10.7% | floorplan check on `dmw_tile-place`, `dmw_top-place` |
-| utilization | tile 58%, top 52% | tile 59.7%, top 52.1% of its regions | floorplan check |
+| top size | about 16,000 cells (limit 48,000) | 63,272 synthesized, 78,021 placed | `dmw_top-place-head`, 2dded8b |
+| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +252.6 ps placed; +187.0 ps at global route | `dmw_tile-place`, `dmw_tile-route-inputs` |
+| clock, top | as above | -270.1 ps, TNS -34.0 ns placed, before repair | `dmw_top-place-head`, 2dded8b |
+| clock, top after the tree | met after repair | +0.9 ps SS, hold +10.4 ps SS and +10.0 ps FF, on the earlier RTL's placement | `dmw_top-cts`, 5e417e6 |
+| hold at FF | met | tile -1.5 ps at global route; top +10.0 ps after the tree | `dmw_tile-route-inputs`, `dmw_top-cts` |
+| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | `ci_tile_early`, `ci_top_early` |
+| port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | `ci_top_early` |
+| skew | 100 ps across top and tiles | top flops 68.3 ps SS and 67.6 ps FF; with tile flops (pin plus the view's insertion) and SRAM clock pins 68.3 and 72.7 ps; not measured flat | `dmw_top-cts` |
+| SLVT share | at most 35% | tile 0%, top 6.6% placed | floorplan check, `dmw_top-place-head` |
+| utilization | tile 58%, top 52% | tile 59.7%, top 51.9% of its regions | floorplan check |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
-| outline | about 2:1 | 426.384 x 218.16 um, 1.95:1 | `dmw_top-place` |
+| outline | about 2:1 | 426.384 x 218.16 um, 1.95:1 | `dmw_top-place-head` |
 | keep-out | 80 x 80 um, north-east | clear, blocked, M1 to M4 obstructed | floorplan check |
 | pin sides | west, east, south | as planned | floorplan check |
-| scan chains | about 1,500 flops at most | tile 2 x 962; top 7 chains of 2,081 to 2,082 and a ring chain | floorplan check |
+| scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,262 to 1,263 and a ring chain of 343 | floorplan check, `dmw_top-place-head` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | pins within limits; not routed | floorplan check |
+| tile routing | no marker | global route without overflow; detailed route at 14 markers after 42 passes | `dmw_tile-route-inputs`, a0e1b5d |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | not run | |
-| flat timing of stall and broadcast | single cycle, no exception | not run | |
+| flat timing of stall and broadcast | single cycle, no exception | script written, not run on final databases | |
 
 ## Closed and open
 
@@ -62,31 +66,34 @@ Closed:
 - the specification, the interface document and the design review, with the
   reference model, its unit tests and the bench cases;
 - the RTL of every unit at full size, with clock gates, synchronizers and the
-  SRAM wrappers;
+  SRAM wrappers, and the scan ports for chains of at most 1,263 flops;
 - the bench: nine runs from the specification, each reset alone in
   mid-traffic with an access in the first cycle after it, long result stalls,
   ring traffic, height rewrites, 64 distinct sub-triangles and the sustained
   workload;
 - constraints by mode for both levels, the tile's and the top's flow through
-  placement, scan swap and stitching, the floorplan check and CI.
+  placement, scan swap and stitching, the floorplan check and CI;
+- the own checks (flat timing, clock skew, scan shift, four-state run), each
+  with a self-test that fails on a damaged input; the four-state run of the
+  RTL and its self-test run in CI.
 
 Open, each listed in `signoff/pending`:
 
-- the top's placed timing: the queue's SRAM address and write enable
-  (six gates, then about 800 ps of repeaters to the macro), set-up's phase
-  select into the reciprocal and its multipliers, and the queue's tail and
-  oldest-slot searches;
-- the top's size: set-up needs eight multipliers at one ray every two cycles,
-  so the top is four times its estimate and above the size limit;
-- the top's scan chains hold about 2,081 flops each against the plan's
-  1,500, since the top has 8 chain ports for 14,913 flops;
-- the tile's routing: detailed routing stopped at about 18,000 violations
-  beside the 856-pin edge, where the height-store flops and the hold cells
-  of the inputs crowd (run `dmw_tile-route-stopped`);
-- the top's clock tree, routing and grid checks; review row R13 no longer
-  holds with the 38.88 um tile (589 free M7 tracks against 600);
+- the top's placed timing: the queue's read and write choice (-270.1 ps),
+  whose inputs lie at both ends of the die, and set-up unit 1 and the clip
+  distance, bound by wire length (about -120 ps);
+- the top's size: set-up needs eight multipliers at one ray every two
+  cycles, so the top is four times its estimate and above the size limit;
+- the tile's routing: 14 markers remain in one spot beside the first pair
+  of M5 straps near the pin edge (run `dmw_tile-route-inputs`);
+- the top's clock tree on the new RTL, its routing and grid checks; review
+  row R13 (600 free M7 tracks over each tile) is not yet shown by a global
+  route;
 - GDS, abstracts from routed tiles, sign-off at both levels, flat timing and
-  skew, IR drop, the scan shift simulation and the four-state run;
+  skew, IR drop and the scan shift simulation on final netlists;
+- the four-state run of the placed top's netlist fails: every compute
+  chain ends on a data flop without a reset, so `scan_out[0]` to
+  `scan_out[38]` stay unknown after reset;
 - RTL freeze, which waits for the top to meet timing.
 
 ## Using the repository
@@ -98,12 +105,13 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (23 minutes from a clean clone on this machine): model tests, case check, `signoff run --only lock,design,bench,mutants` on both levels, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its nine runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | the flow of each level to placement, each stage from the saved database of the stage before |
 | `make floorplan-check-tile`, `make floorplan-check-top` | the floorplan and scan check on a placed database |
+| `make checks`, `make check-selftests` | flat timing, clock skew, scan shift and four-state run on the final databases, and their self-tests (`doc/checks.rst`) |
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a machine where results should outlive the checkout.
