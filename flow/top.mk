@@ -28,37 +28,57 @@ TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc flow/top/config.mk \
+TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc \
 	$(TILE_VIEWS)/dmw_tile.lef $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
-TOP_FLOORPLAN_INPUTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl \
-	flow/scripts/scan_swap.tcl
-TOP_PLACE_INPUTS := flow/top/config.mk flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/resize.tcl \
-	flow/top/place.tcl
+TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/tile_stacks.tcl \
+	flow/top/tile_tracks.tcl flow/top/pins.tcl flow/scripts/scan_swap.tcl
+TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/place.tcl
+TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
+	flow/top/clock_figures.tcl
+TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
+	flow/top/tile_tracks.tcl
+TOP_FINAL_INPUTS := flow/top/final_rc.tcl flow/top/final_figures.tcl flow/top/clock_figures.tcl
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-inputs top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-inputs \
+	top-tile-views
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Track input contents
-# A stage reruns only when the hash of its inputs changes.
+# Each stage hashes its own files and the settings of config.mk up to the
+# next stage's section, so that a setting of a later stage reruns no
+# earlier one. The hash file is rewritten only when that changes.
 define top-hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sed '/^# $(2)$$/,$$d' flow/top/config.mk; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 top-inputs:
 
 $(TOP_INPUTS)/synth.sha256: top-inputs
-	$(call top-hash,$(TOP_SYNTH_INPUTS))
+	$(call top-hash,$(TOP_SYNTH_INPUTS),Floorplan)
 
 $(TOP_INPUTS)/floorplan.sha256: top-inputs
-	$(call top-hash,$(TOP_FLOORPLAN_INPUTS))
+	$(call top-hash,$(TOP_FLOORPLAN_INPUTS),Placement)
 
 $(TOP_INPUTS)/place.sha256: top-inputs
-	$(call top-hash,$(TOP_PLACE_INPUTS))
+	$(call top-hash,$(TOP_PLACE_INPUTS),Clock tree)
+
+$(TOP_INPUTS)/cts.sha256: top-inputs
+	$(call top-hash,$(TOP_CTS_INPUTS),Routing)
+
+$(TOP_INPUTS)/route.sha256: top-inputs
+	$(call top-hash,$(TOP_ROUTE_INPUTS),Finishing)
+
+$(TOP_INPUTS)/final.sha256: top-inputs
+	$(call top-hash,$(TOP_FINAL_INPUTS),End)
 
 # Write the tile's abstract
 # Each corner is written in a session of its own, and the tile's SDC is
@@ -96,6 +116,25 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_INPUTS)/floorpl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_INPUTS)/place.sha256
 	$(TOP_FLOW) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_INPUTS)/cts.sha256
+	$(TOP_FLOW) do-cts
+
+# Global routing stops the flow while any gcell is over capacity, so
+# detailed routing starts only from a global route without overflow.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_INPUTS)/route.sha256
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes 6_final.odb and the DEF that the GDS is streamed
+# from. The tile's own GDS must be there, from the tile flow.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_INPUTS)/final.sha256
+	@test -f build/dmw_tile/results/asap7/dmw_tile/base/6_final.gds || \
+	  { echo "top-final: the tile flow has written no GDS yet"; exit 1; }
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
 
 # Report regions, utilization and placed timing
 top-report: $(TOP_RESULTS)/3_place.odb

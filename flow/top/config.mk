@@ -52,7 +52,12 @@ export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL         = $(TOP_HOOKS)/pdn.tcl
-export POST_PDN_TCL    = $(TOP_HOOKS)/pins.tcl
+export POST_PDN_TCL    = $(TOP_HOOKS)/post_pdn.tcl
+
+# Routing layers
+# Signals stay on M7 and below, and M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # Placement
 # The regions are sized for 52% of placed cells, and the placer's
@@ -71,6 +76,38 @@ export PRE_RESIZE_TCL  = $(TOP_HOOKS)/resize.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place.tcl
 
-# Routing layers
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Clock tree
+# clock_tree.tcl builds the trunk, the tile branch and the lanes and
+# lists the taps for the tree builder. cts_repair.tcl balances the taps,
+# leads the tiles by the insertion of their view, reads the constraints
+# again on the built tree and repairs at both corners, which replaces the
+# flow's own repair. Hold keeps 10 ps beyond the block's own need.
+export TOP_SDC         = $(TOP_ROOT)/constraints/dmw_top.sdc
+export TOP_TILE_VIEWS  = $(TILE_VIEWS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL     = $(TOP_HOOKS)/clock_tree.tcl
+export POST_CTS_TCL    = $(TOP_HOOKS)/cts_repair.tcl
+
+# Routing
+# Global routing runs to the end even with overflow, so that its report
+# and timing can be read, and route_report.tcl then stops the flow before
+# detailed routing while any gcell is over capacity. Repair after global
+# routing is skipped, because its incremental routes stop on overflow
+# (GRT-0116) and the repair after the tree already holds 10 ps of hold
+# margin. The kit has no antenna rules, and antenna repair after global
+# routing found nothing on the tile but threw its routes away (EST-0005),
+# so only the repair after detailed routing runs.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+
+# Finishing
+# M8 and M9 get the extraction rules' resistance before the final report,
+# whose drop analysis stops without it (PSM-0021). The tile's GDS comes
+# from the tile flow once the tile is routed.
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_HOOKS)/final_figures.tcl
+export ADDITIONAL_GDS  = $(TOP_ROOT)/build/dmw_tile/results/asap7/dmw_tile/base/6_final.gds

@@ -41,51 +41,8 @@ puts [format "report: %d top cells, %.1f um2, of which %d scan flops and %d buff
 puts [format "report: regions %.1f um2, top utilization %.1f%%" $region_area [expr {100 * $cell_area / $region_area}]]
 
 # Count free M7 tracks over each tile
-# A track is taken where a power stack's M7 landing lies across it.
-set m7 [[ord::get_db_tech] findLayer M7]
-set tracks [[$block findTrackGrid $m7] getGridX]
-set landings {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getTopLayer] getName] eq "M7" || [[$via getBottomLayer] getName] eq "M7"} {
-        lappend landings [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-}
-set clearance [ord::microns_to_dbu 0.048]
-set fewest ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dmw_tile"} continue
-  set tile [$inst getBBox]
-  set taken {}
-  foreach landing $landings {
-    lassign $landing x1 x2 y1 y2
-    if {$y2 < [$tile yMin] || $y1 > [$tile yMax] || $x2 < [$tile xMin] || $x1 > [$tile xMax]} continue
-    foreach track $tracks {
-      if {$track >= $x1 - $clearance && $track <= $x2 + $clearance} {
-        dict set taken $track 1
-      }
-    }
-  }
-  set total 0
-  foreach track $tracks {
-    if {$track > [$tile xMin] && $track < [$tile xMax]} {
-      incr total
-    }
-  }
-  set free [expr {$total - [dict size $taken]}]
-  if {$fewest eq "" || $free < [lindex $fewest 0]} {
-    set fewest [list $free $total [$inst getName]]
-  }
-}
-puts "report: fewest free M7 tracks over a tile: [lindex $fewest 0] of [lindex $fewest 1], over [lindex $fewest 2]"
+source [file join [file dirname [info script]] tile_tracks.tcl]
+report_free_m7_tracks report
 
 # Report placed timing
 # Functional timing holds scan_en low as sign-off does, so its tree, which

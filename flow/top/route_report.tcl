@@ -1,0 +1,19 @@
+# Control top global route report
+
+source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] tile_tracks.tcl]
+
+# Report timing on the global routes
+report_functional_timing "global route"
+report_clock_figures
+report_free_m7_tracks "global route"
+
+# Stop before detailed routing while any gcell is over capacity
+# The router writes every gcell over capacity to its congestion report.
+# The database is saved as failed for a look at the congestion.
+set congestion $::global_route_congestion_report
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  utl::error FLW 981 "global routing left gcells over capacity, listed in $congestion"
+}
+puts "global route: no overflow"
