@@ -22,9 +22,9 @@ dmw_top-place-queue,2dded8b,dmw_top,place,-662.8,-36238.2,,,,12824,78103,queue S
 dmw_top-place-setup,2dded8b,dmw_top,place,-336.4,-30400.3,-11.7,,,13117,79383,set-up unit 1 operands loaded ahead; 53.3% of regions; chains of 1290 flops
 dmw_top-place-search,2dded8b,dmw_top,place,-284.9,-10431.9,,,,12567,76201,queue reads in freeze order; side table written from the SRAM flops; legalization failed on 91 cells in the spine; figures from the partly legal database
 dmw_top-place-head,2dded8b,dmw_top,place,-270.1,-34032.9,-9.2,,,12775,78021,staging head drives the SRAM write data; 51.9% of regions; chains of 1263 flops; worst path the queue's read or write choice
-dmw_top-cts-gated-trees,wip,dmw_top,cts,,,,,,,,own trunk and tile branch; tree builder on two taps and 258 gated nets; top flops 482 to 1256 ps at SS
-dmw_top-cts-split-gates,wip,dmw_top,cts,,,,,,,,gates split into 2386 clusters under one tree over the die; 493 to 782 ps; repair of long clock wires unbalanced it
-dmw_top-cts-lanes,wip,dmw_top,cts,,,,,,,,own tree along five lanes with the tree builder below 34 taps; 417 to 581 ps before padding and 591 to 659 after
-dmw_top-cts-scan-enable,wip,dmw_top,cts,-1022.9,-3549763,,,,,,repair held on scan_en SE pins (about 2 ns of tree at SS); stopped
-dmw_top-cts-enables,wip,dmw_top,cts,-584.1,-89108,10.0,,,,,split gates' enable nets unbuffered; 8307 hold buffers; stage stopped after the repair
-dmw_top-cts,wip,dmw_top,cts,0.9,0.0,10.0,,,14579,91998,kept; top flop spread 68.3 ps SS 67.6 ps FF; skew with tile flops and SRAMs 68.3 ps SS 72.7 ps FF; 8315 hold buffers; 59.2% of regions; scan_en at 0
+dmw_top-cts-gated-trees,4d3f6a6,dmw_top,cts,,,,,,,,own trunk and tile branch; tree builder on two taps and 258 gated nets; top flops 482 to 1256 ps at SS
+dmw_top-cts-split-gates,4d3f6a6,dmw_top,cts,,,,,,,,gates split into 2386 clusters under one tree over the die; 493 to 782 ps; repair of long clock wires unbalanced it
+dmw_top-cts-lanes,4d3f6a6,dmw_top,cts,,,,,,,,own tree along five lanes with the tree builder below 34 taps; 417 to 581 ps before padding and 591 to 659 after
+dmw_top-cts-scan-enable,4d3f6a6,dmw_top,cts,-1022.9,-3549763,,,,,,repair held on scan_en SE pins (about 2 ns of tree at SS); stopped
+dmw_top-cts-enables,4d3f6a6,dmw_top,cts,-584.1,-89108,10.0,,,,,split gates' enable nets unbuffered; 8307 hold buffers; stage stopped after the repair
+dmw_top-cts,4d3f6a6,dmw_top,cts,0.9,0.0,10.0,,,14579,91998,kept; top flop spread 68.3 ps SS 67.6 ps FF; skew with tile flops and SRAMs 68.3 ps SS 72.7 ps FF; 8315 hold buffers; 59.2% of regions; scan_en at 0
