@@ -81,7 +81,8 @@ Bench runs are named as the bench's ``+test=`` argument.
        synchronous reset, so a random result leaves after reset.
      - high
      - ``dmw_clock_gate`` ORs the synchronous reset into its enable.
-     - gate-level simulation from all ones; four-state Icarus run
+     - four-state Icarus run of the RTL (in CI) and of the netlist; the
+       gate-level simulation from all ones is not yet run
    * - R9
      - The drawn top regions give about 12% top utilization, not 52%.
      - serious
@@ -107,7 +108,9 @@ Bench runs are named as the bench's ``+test=`` argument.
      - serious
      - SRAM clock pins come off the macro tree and hang on the register
        tree; tile clock pins are driven early by the tile's insertion delay.
-     - flat skew script; hold buffer count in the run record
+     - flat skew script (not yet run on final databases); SRAM clock pins
+       6.0 to 12.3 ps after the top's flops at SS in the top's clock tree
+       record
    * - R13
      - All bus trunks over one row need more M7 tracks than a tile has.
      - medium
@@ -120,9 +123,10 @@ Bench runs are named as the bench's ``+test=`` argument.
      - Queue records A and B are read in consecutive cycles, the stall rises
        while A waits in the capture register, and B overwrites A.
      - serious
-     - The queue's read side has a two-entry capture buffer, loaded only in
-       the cycle after a real read, and the batcher reads only when the
-       buffer has room for the read in flight.
+     - The queue's read side has a three-entry capture buffer, loaded only
+       in the cycle after the macro's read, and a read is issued only when
+       the buffer has room for it and for the two reads that can be in
+       flight.
      - bench ``stalls``
    * - S2
      - With registered readies, a write to S is accepted after ray R1 and
