@@ -78,12 +78,13 @@ pass        markers
 24          21
 28 to 31    15
 32 to 42    14
+43          11
 =========== ==========
 
 Pass 0 took 6 minutes, the passes up to 12 about 4 to 6 minutes each,
-and pass 43, the first on stubborn tiles, more than half an hour.
+and pass 43, the first on stubborn tiles, about 100 minutes.
 
-The 14 that remain lie in one spot, 11.7 to 13.1 um from the west edge and
+The 14 left after pass 42 lie in one spot, 11.7 to 13.1 um from the west edge and
 within 6.2 um of the pin edge, around the first pair of M5 straps. They
 are spacing markers between signal wires and the supply via stacks on M3,
 and shorts on M2 and M4 among ``disp_data[64]`` and nearby nets:
@@ -100,10 +101,11 @@ and shorts on M2 and M4 among ``disp_data[64]`` and nearby nets:
 What failed or was not checked
 ------------------------------
 
-- The router's passes from 43 on took more than half an hour each and the
-  run had not ended when this record was written. The remaining markers
-  point at the pin slots beside the strap columns, which keep only 84 nm
-  from the straps while the supply stacks under them take M2 to M4.
+- The run was stopped in pass 44, so no routed database was saved. The
+  remaining markers point at the pin slots beside the strap columns, which
+  keep only 84 nm from the straps while the supply stacks under them take
+  M2 to M4. The next attempt should end the router at about pass 33 and
+  hand the rest to the clean-up stage.
 - The pin plan has 895 slots for 856 pins, so there is little room to keep
   pins further from the straps. Fewer supply stacks inside the pin band is
   the other way out, and neither has been tried.

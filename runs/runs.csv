@@ -17,7 +17,7 @@ dmw_top-place-legalize,d8024f9,dmw_top,place,-216.9,,-7.9,,,12420,78008,legaliza
 dmw_top-place-first,9075b89,dmw_top,place,-209.6,-13888.7,-2.2,,,12829,79830,default ABC; 79.92 um tile; die 415.584 x 218.16; 54.2% of regions
 dmw_top-place-abc-area,3164899,dmw_top,place,-624.8,-55154.8,-9.2,,,12657,83102,ABC_AREA=1; 82.08 um tile; die 430.704 x 218.16; 49.5%; not kept
 dmw_top-place,642d2d0,dmw_top,place,-285.9,-128897.6,-8.9,,,12833,80488,default ABC; 82.08 um tile; die 426.384 x 218.16; 52.1% of regions; chains of 2082 flops
-dmw_tile-route-inputs,a0e1b5d,dmw_tile,route,187.0,0.0,-1.5,0,14,2086,15336,least input delay 25 ps and port hold without margin: 1259 hold cells; global route without overflow; detailed routing at 14 markers from pass 32 on; slack read at global route
+dmw_tile-route-inputs,a0e1b5d,dmw_tile,route,187.0,0.0,-1.5,0,11,2086,15336,least input delay 25 ps and port hold without margin: 1259 hold cells; global route without overflow; detailed routing at 11 markers after pass 43; stopped in pass 44; slack read at global route
 dmw_top-place-queue,2dded8b,dmw_top,place,-662.8,-36238.2,,,,12824,78103,queue SRAM driven from flops; 45 scan ports and 12 compute chains; legalization failed on 46 cells in the spine; figures from the partly legal database
 dmw_top-place-setup,2dded8b,dmw_top,place,-336.4,-30400.3,-11.7,,,13117,79383,set-up unit 1 operands loaded ahead; 53.3% of regions; chains of 1290 flops
 dmw_top-place-search,2dded8b,dmw_top,place,-284.9,-10431.9,,,,12567,76201,queue reads in freeze order; side table written from the SRAM flops; legalization failed on 91 cells in the spine; figures from the partly legal database

@@ -23,7 +23,7 @@ drives its SRAM from registers beside the macro, its searches are parallel,
 and set-up's operands are loaded a stage ahead. Placed without repair, the
 top still misses by 270 ps on the queue's read and write choice. The
 top's clock tree, built on the earlier placement, closes setup and hold
-after repair. The tile's routing came down from about 18,000 markers to 14
+after repair. The tile's routing came down from about 18,000 markers to 11
 once its input hold cells left the pin edge, but it has not finished, so
 neither level has a routed database, a GDS or a sign-off verdict yet. The
 figures below name the run and commit that made them.
@@ -55,7 +55,7 @@ figures below name the run and commit that made them.
 | pin sides | west, east, south | as planned | floorplan check |
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,262 to 1,263 and a ring chain of 343 | floorplan check, `dmw_top-place-head` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | pins within limits; not routed | floorplan check |
-| tile routing | no marker | global route without overflow; detailed route at 14 markers after 42 passes | `dmw_tile-route-inputs`, a0e1b5d |
+| tile routing | no marker | global route without overflow; detailed route at 11 markers after 43 passes, not finished | `dmw_tile-route-inputs`, a0e1b5d |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | not run | |
 | flat timing of stall and broadcast | single cycle, no exception | script written, not run on final databases | |
 
@@ -84,7 +84,7 @@ Open, each listed in `signoff/pending`:
   distance, bound by wire length (about -120 ps);
 - the top's size: set-up needs eight multipliers at one ray every two
   cycles, so the top is four times its estimate and above the size limit;
-- the tile's routing: 14 markers remain in one spot beside the first pair
+- the tile's routing: 11 markers remain in one spot beside the first pair
   of M5 straps near the pin edge (run `dmw_tile-route-inputs`);
 - the top's clock tree on the new RTL, its routing and grid checks; review
   row R13 (600 free M7 tracks over each tile) is not yet shown by a global
