@@ -11,3 +11,7 @@ set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 puts "global route: layers derated by 15% on M2, 10% on M3 to M5, none on M6 and M7"
+
+# Clear the congestion report of an earlier run
+# route_report.tcl stops the flow on the gcells that it lists.
+file delete -force $::global_route_congestion_report

@@ -42,8 +42,12 @@ puts [format "pdn: M5 pairs every %.2f um, centred from %.3f um, ground first" $
 
 # Centre an M8 pair on the spine
 # Both supplies then cross the spine, whose rails reach M8 only through
-# the M5 pairs in the channels.
-set mesh_pitch 21.6
+# the M5 pairs in the channels. The pairs stand every 10.8 um over the
+# whole die, the density that the SRAM column needs. The column once had
+# pairs of its own, which ended at its edge, so its grid and the core's
+# met only through their M9 pins and check_power_grid found them apart
+# (PSM-0069).
+set mesh_pitch 10.8
 set mesh_offset [expr {fmod($spine_middle - 2.4 - [ord::dbu_to_microns $core_bottom], $mesh_pitch)}]
 puts [format "pdn: M8 pairs every %.2f um, centred from %.3f um" $mesh_pitch $mesh_offset]
 
@@ -72,11 +76,9 @@ define_pdn_grid -macro -cells dmw_tile -name tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.08 0.08}
 
 # SRAMs
-# The SRAM column draws twice the array's power density. M5 straps tie the
-# macros' M4 supply rails, and M8 pairs stand twice as dense as elsewhere.
+# M5 straps tie the macros' M4 supply rails to the core's M8 pairs, which
+# run on over the column.
 define_pdn_grid -macro -cells {fakeram7_256x256 fakeram7_64x256} -name sram -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.2 -pitch 10.8 -offset 1.6 -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}

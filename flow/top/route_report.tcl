@@ -9,10 +9,16 @@ report_clock_figures
 report_free_m7_tracks "global route"
 
 # Stop before detailed routing while any gcell is over capacity
-# The router writes every gcell over capacity to its congestion report.
+# The router lists every gcell over capacity in its congestion report.
 # The database is saved as failed for a look at the congestion.
 set congestion $::global_route_congestion_report
-if {[file exists $congestion] && [file size $congestion] > 0} {
+set overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflow [expr {[string first "violation type" [read $file]] >= 0}]
+  close $file
+}
+if {$overflow} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
   utl::error FLW 981 "global routing left gcells over capacity, listed in $congestion"
 }

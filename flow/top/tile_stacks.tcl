@@ -5,18 +5,22 @@ source [file join [file dirname [info script]] tile_tracks.tcl]
 
 # Collect the stacks from M8 to the tiles' M5
 # Each stack is the set of cuts between M5 and M8 at one place on one
-# supply net.
+# supply net, with its M6 and M7 landings. The grid has no other shapes
+# on M6 and M7.
 set stack_layers {M5 M6 M7 M8}
 set cuts {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni $stack_layers || [[$via getTopLayer] getName] ni $stack_layers} continue
+      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
+        continue
       }
-      if {[[$via getBottomLayer] getName] ni $stack_layers || [[$via getTopLayer] getName] ni $stack_layers} continue
       lappend cuts [list $box $net [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
     }
   }
@@ -54,12 +58,19 @@ foreach inst [$block getInsts] {
       lappend keep [list $net $column]
     }
   }
+  set tolerance [ord::microns_to_dbu 0.06]
   foreach cut $over {
-    if {[list [lindex $cut 1] [lindex $cut 2]] ni $keep} {
+    set kept 0
+    foreach column $keep {
+      if {[lindex $column 0] eq [lindex $cut 1] && abs([lindex $column 1] - [lindex $cut 2]) <= $tolerance} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
       odb::dbSBox_destroy [lindex $cut 0]
       incr removed
     }
   }
 }
-puts "tile stacks: $removed cuts removed outside the middle strap pair of each tile"
+puts "tile stacks: $removed cuts and landings removed outside the middle strap pair of each tile"
 report_free_m7_tracks "tile stacks"
