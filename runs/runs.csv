@@ -28,8 +28,8 @@ dmw_top-cts-lanes,4d3f6a6,dmw_top,cts,,,,,,,,own tree along five lanes with the 
 dmw_top-cts-scan-enable,4d3f6a6,dmw_top,cts,-1022.9,-3549763,,,,,,repair held on scan_en SE pins (about 2 ns of tree at SS); stopped
 dmw_top-cts-enables,4d3f6a6,dmw_top,cts,-584.1,-89108,10.0,,,,,split gates' enable nets unbuffered; 8307 hold buffers; stage stopped after the repair
 dmw_top-cts,4d3f6a6,dmw_top,cts,0.9,0.0,10.0,,,14579,91998,kept; top flop spread 68.3 ps SS 67.6 ps FF; skew with tile flops and SRAMs 68.3 ps SS 72.7 ps FF; 8315 hold buffers; 59.2% of regions; scan_en at 0
-dmw_top-grt-derate-stock,wip,dmw_top,grt,,,,906091,,,,two router rounds on a trial tree with the platform's 25% derate on M2 to M7
-dmw_top-grt-derate,wip,dmw_top,grt,,,,543773,,,,two rounds with 15% on M2 and 10% on M3 to M5 and none on M6 and M7; kept
-dmw_top-grt-five-rounds,wip,dmw_top,grt,-786.3,-356380,-170.9,497252,,14579,91998,five rounds on the kept tree without pin access; 44% of the overflow in the spine and 43% over the tiles beside it; top flop spread 253 ps SS; scan_en at 0
-dmw_top-grid-islands,wip,dmw_top,place,,,,,,,,check_power_grid failed (PSM-0069): SRAM column and core grids met only through their M9 pins; core M8 pairs every 10.8 um over the column; both supplies connected; same placement
-dmw_top-grt,wip,dmw_top,grt,,,,,,14579,91998,stage run with pin access stopped in round 19 after 3 h 52 min; overflow of the 20000 listed gcells rose from 123738 (round 5) to 169578 (round 15); detailed routing not started
+dmw_top-grt-derate-stock,c977383,dmw_top,grt,,,,906091,,,,two router rounds on a trial tree with the platform's 25% derate on M2 to M7
+dmw_top-grt-derate,c977383,dmw_top,grt,,,,543773,,,,two rounds with 15% on M2 and 10% on M3 to M5 and none on M6 and M7; kept
+dmw_top-grt-five-rounds,c977383,dmw_top,grt,-786.3,-356380,-170.9,497252,,14579,91998,five rounds on the kept tree without pin access; 44% of the overflow in the spine and 43% over the tiles beside it; top flop spread 253 ps SS; scan_en at 0
+dmw_top-grid-islands,c977383,dmw_top,place,,,,,,,,check_power_grid failed (PSM-0069): SRAM column and core grids met only through their M9 pins; core M8 pairs every 10.8 um over the column; both supplies connected; same placement
+dmw_top-grt,c977383,dmw_top,grt,,,,,,14579,91998,stage run with pin access stopped in round 19 after 3 h 52 min; overflow of the 20000 listed gcells rose from 123738 (round 5) to 169578 (round 15); detailed routing not started
