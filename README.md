@@ -86,9 +86,11 @@ Open, each listed in `signoff/pending`:
   cycles, so the top is four times its estimate and above the size limit;
 - the tile's routing: 11 markers remain in one spot beside the first pair
   of M5 straps near the pin edge (run `dmw_tile-route-inputs`);
-- the top's clock tree on the new RTL, its routing and grid checks; review
-  row R13 (600 free M7 tracks over each tile) is not yet shown by a global
-  route;
+- the top's clock tree on the new RTL, and its routing: global routing on
+  the earlier placement left 497,252 of overflow, 44% in the spine and 43%
+  over the tiles beside it, so the spine and bus floorplan must change
+  (run `dmw_top-grt-five-rounds`); the grid now leaves 602 of 607 M7 tracks
+  free over each tile (review row R13), not yet shown by a clean route;
 - GDS, abstracts from routed tiles, sign-off at both levels, flat timing and
   skew, IR drop and the scan shift simulation on final netlists;
 - the four-state run of the placed top's netlist fails: every compute
