@@ -123,10 +123,11 @@ Bench runs are named as the bench's ``+test=`` argument.
      - Queue records A and B are read in consecutive cycles, the stall rises
        while A waits in the capture register, and B overwrites A.
      - serious
-     - The queue's read side has a three-entry capture buffer, loaded only
-       in the cycle after the macro's read, and a read is issued only when
-       the buffer has room for it and for the two reads that can be in
-       flight.
+     - The queue's read side has a four-entry capture buffer, loaded only
+       in the cycle after the macro's read. Every read claims an entry when
+       it is chosen, and a read is chosen only while an entry is free. An
+       entry returns to the queue in the cycle after its record is
+       dispatched.
      - bench ``stalls``
    * - S2
      - With registered readies, a write to S is accepted after ray R1 and

@@ -14,7 +14,7 @@ module dmw_batcher #(
   output wire [7:0]           match_sub,
   input  wire [6:0]           match_count,
   output wire                 freeze,
-  output wire                 read_enable,
+  output wire [4:0]           read_limit,
   input  wire                 read_done,
   input  wire                 candidates_left,
   input  wire                 queue_busy,
@@ -39,16 +39,15 @@ module dmw_batcher #(
   reg [7:0]           timeout;
   reg [4:0]           limit;
   reg [5:0]           timer;
-  reg [4:0]           reads;
-  reg                 reads_open;
   reg                 block_sent;
   reg                 reading_height;
   reg [NUM_TILES-1:0] assigned;
   reg [NUM_TILES-1:0] outstanding;
   reg [1:0]           quiet;
 
-  // Wait three cycles after the last record read, until the oldest-ray
-  // search in the queue no longer shows the rays just read
+  // Wait until the oldest-ray search in the queue no longer shows the rays
+  // just read. The queue reports a read in the cycle after the read leaves
+  // its valid slots, so three cycles from the report leave one to spare.
   wire searched = quiet == 2'd3;
 
   // Gather on the oldest queued ray
@@ -65,11 +64,11 @@ module dmw_batcher #(
   wire issue = gathering & ~start_pending & settled & (match_count != 7'd0) & (enough | waited | queue_full) & ~stall;
 
   // End the burst once every record and the block are in the spine
-  // The queue registers whether candidates are left, so the flag is one
-  // cycle late after the freeze. The block comes three cycles after issue
-  // at the earliest, which covers it.
-  wire reads_complete = (reads == limit) | ~candidates_left;
-  wire dispatched = bursting & reads_complete & ~queue_busy & block_sent;
+  // The queue reads up to the size limit, which it loads at the freeze, and
+  // registers whether reads are left, so the flag is one cycle late after
+  // the freeze. The block comes three cycles after issue at the earliest,
+  // which covers it.
+  wire dispatched = bursting & ~candidates_left & ~queue_busy & block_sent;
 
   // Dispatch to the next enabled tile
   wire                 dispatch = record_valid & ~stall;
@@ -109,8 +108,6 @@ module dmw_batcher #(
       timeout <= 8'd0;
       limit <= 5'd0;
       timer <= 6'd0;
-      reads <= 5'd0;
-      reads_open <= 1'b0;
       block_sent <= 1'b0;
       reading_height <= 1'b0;
       assigned <= {NUM_TILES{1'b0}};
@@ -139,25 +136,14 @@ module dmw_batcher #(
         timer <= timer + 1'b1;
       end
 
-      // Read records and send the block
-      // Reads open in the cycle of the freeze, after the queue has dropped
-      // any candidate left from the last burst.
+      // Send the block and dispatch the records
       if (issue) begin
         bursting <= 1'b1;
-        reads <= 5'd0;
         block_sent <= 1'b0;
         assigned <= {NUM_TILES{1'b0}};
       end else begin
-        if (reading_height) begin
-          reads_open <= 1'b1;
-        end
         if (dispatched) begin
           bursting <= 1'b0;
-          reads_open <= 1'b0;
-        end
-        if (read_done) begin
-          reads <= reads + 1'b1;
-          reads_open <= (reads + 1'b1) != limit;
         end
         if (block_valid && !stall) begin
           block_sent <= 1'b1;
@@ -184,7 +170,7 @@ module dmw_batcher #(
 
   assign match_sub = sub;
   assign freeze = reading_height;
-  assign read_enable = reads_open & ~stall;
+  assign read_limit = limit;
   assign record_taken = dispatch;
   assign height_read = reading_height;
   assign height_sub = sub;

@@ -17,7 +17,8 @@ module dmw_ray_queue (
   input  wire [7:0]   match_sub,
   output wire [6:0]   match_count,
   input  wire         freeze,
-  input  wire         read_enable,
+  input  wire [4:0]   read_limit,
+  input  wire         stall,
   output wire         read_done,
   output wire         candidates_left,
   output wire         busy,
@@ -30,14 +31,15 @@ module dmw_ray_queue (
   // The oldest staged record waits in a head register, which drives the
   // SRAM's write data, and the others in a buffer of seven behind it. The
   // head is refilled at the end of the cycle in which the macro writes it.
-  // A count of the records not yet chosen for a write gives the ready and
-  // the write choice from a flop.
+  // A count of the records not yet chosen for a write gives the ready.
   reg  [3:0]    stage_count;
+  reg           stage_waiting;
+  reg           stage_high;
   reg           head_valid;
   reg           memory_write;
   wire          push = in_valid & in_ready;
   wire          writing;
-  wire          staged = |stage_count;
+  wire [3:0]    stage_next = stage_count + {3'b000, push} - {3'b000, writing};
   wire [274:0]  head;
   wire [274:0]  buffer_head;
   wire [3:0]    buffer_count;
@@ -70,12 +72,19 @@ module dmw_ray_queue (
     .q       (head)
   );
 
+  // Keep the count's two thresholds in flags for the choice
+  // The count also drives set-up's ready, so it is placed away from the
+  // SRAM. The flags hold exactly what the count will say.
   always @(posedge clk) begin
     if (!rst_n) begin
       stage_count <= 4'd0;
+      stage_waiting <= 1'b0;
+      stage_high <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      stage_count <= stage_count + {3'b000, push} - {3'b000, writing};
+      stage_count <= stage_next;
+      stage_waiting <= stage_next != 4'd0;
+      stage_high <= stage_next >= 4'd7;
       head_valid <= head_load | (head_valid & ~memory_write);
     end
   end
@@ -108,24 +117,43 @@ module dmw_ray_queue (
   wire [5:0]  candidate_index = candidate_rank + freeze_tail;
   wire [63:0] candidate = 64'd1 << candidate_index;
 
-  // Count capture room from registers alone
-  // A read takes two cycles to reach the capture buffer, so two reads can
-  // be in flight. The batcher reads only in cycles without a stall, in
-  // which it also dispatches any record at the head, so the head counts as
-  // gone. Three entries then keep one read a cycle going.
+  // Count the batch's reads down from its size limit
+  // The batcher's limit is loaded only at the freeze, so that the choice
+  // reads a budget flop beside the SRAM rather than the batcher's state.
+  reg  [4:0] read_budget;
+  reg        budget_open;
+  wire       reading;
+  wire       budget_kept = budget_open & ~(reading & (read_budget == 5'd1));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_budget <= 5'd0;
+      budget_open <= 1'b0;
+    end else if (freeze) begin
+      read_budget <= read_limit;
+      budget_open <= 1'b1;
+    end else begin
+      read_budget <= read_budget - {4'd0, reading};
+      budget_open <= budget_kept;
+    end
+  end
+
+  // Claim a capture entry for every read
+  // The entry comes back as a credit in the cycle after its record is
+  // dispatched, because the dispatch is decided beside the spine. With
+  // the credit that late, four entries keep one read a cycle going.
   reg        read_issued;
   reg        in_flight;
-  wire [2:0] capture_count;
-  wire [2:0] capture_kept = capture_count - {2'b00, |capture_count};
-  wire [3:0] capture_claimed = {1'b0, capture_kept} + {3'b000, read_issued} + {3'b000, in_flight};
-  wire       capture_room = capture_claimed <= 4'd2;
+  reg        capture_credit;
+  reg  [2:0] capture_claims;
+  wire       capture_room = ~capture_claims[2] | capture_credit;
 
   // Let reads win until the staging buffer has one entry left, so that
   // set-up never waits on a burst
-  wire write_urgent = (stage_count >= 4'd7) & ~tail_busy;
-  wire reading = read_enable & candidate_valid & capture_room & ~write_urgent;
+  wire write_urgent = stage_high & ~tail_busy;
 
-  assign writing = staged & ~tail_busy & ~reading;
+  assign reading = budget_open & candidate_valid & capture_room & ~stall & ~write_urgent;
+  assign writing = stage_waiting & ~tail_busy & ~reading;
 
   // Drive the SRAM from registers
   // The macro stands at the edge of the die, so its address, enables and
@@ -422,8 +450,8 @@ module dmw_ray_queue (
   );
 
   // Find each read one cycle ahead
-  // Whether candidates are left is registered from the next state, so that
-  // the batcher sees it from a flop.
+  // Whether reads are left, with a candidate and budget for them, is
+  // registered from the next state, so that the batcher sees it from a flop.
   wire candidate_load = reading | ~candidate_valid;
   reg  left_reg;
 
@@ -443,13 +471,13 @@ module dmw_ray_queue (
       pending <= pending & ~next_candidate;
       candidate_rank <= next_rank;
       candidate_valid <= pending_any;
-      left_reg <= pending_any;
+      left_reg <= pending_any & budget_kept;
     end else begin
-      left_reg <= candidate_valid | pending_any;
+      left_reg <= budget_open;
     end
   end
 
-  assign read_done = reading;
+  assign read_done = read_issued;
   assign candidates_left = left_reg;
 
   // Carry the tag beside the read
@@ -461,9 +489,13 @@ module dmw_ray_queue (
     if (!rst_n) begin
       read_issued <= 1'b0;
       in_flight <= 1'b0;
+      capture_credit <= 1'b0;
+      capture_claims <= 3'd0;
     end else begin
       read_issued <= reading;
       in_flight <= read_issued;
+      capture_credit <= out_valid & out_ready;
+      capture_claims <= capture_claims + {2'b00, reading} - {2'b00, capture_credit};
     end
   end
 
@@ -480,7 +512,7 @@ module dmw_ray_queue (
   end
 
   // Capture every read in the cycle after the macro's, stall or not
-  dmw_fifo #(.WIDTH(267), .DEPTH(3), .POINTER_WIDTH(2)) u_capture (
+  dmw_fifo #(.WIDTH(267), .DEPTH(4), .POINTER_WIDTH(2)) u_capture (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -489,7 +521,7 @@ module dmw_ray_queue (
     .pop         (out_valid & out_ready),
     .head_valid  (out_valid),
     .head_data   (out_data),
-    .count       (capture_count),
+    .count       (),
     .entry_valid (),
     .entry_data  ()
   );

@@ -27,9 +27,10 @@ module dmw_top #(
 );
 
   localparam GROUPS = (NUM_TILES + 3) / 4;
-  localparam STALL_COPIES = GROUPS + 3;
+  localparam STALL_COPIES = GROUPS + 4;
   localparam STALL_FRONT = GROUPS;
   localparam STALL_SPINE = GROUPS + 1;
+  localparam STALL_QUEUE = GROUPS + 2;
 
   // Synchronize both resets
   wire compute_rst_n;
@@ -182,20 +183,23 @@ module dmw_top #(
   );
 
   // Ray queue
-  wire         queue_hit;
-  wire         oldest_valid;
-  wire [7:0]   oldest_sub;
-  wire         queue_full;
-  wire [7:0]   match_sub;
-  wire [6:0]   match_count;
-  wire         freeze;
-  wire         read_enable;
-  wire         read_done;
-  wire         candidates_left;
-  wire         queue_busy;
-  wire         record_valid;
-  wire         record_taken;
-  wire [266:0] record_data;
+  // The queue takes a stall copy of its own, so that its read choice reads
+  // only flops placed beside the SRAM.
+  wire [STALL_COPIES-1:0] stall;
+  wire                    queue_hit;
+  wire                    oldest_valid;
+  wire [7:0]              oldest_sub;
+  wire                    queue_full;
+  wire [7:0]              match_sub;
+  wire [6:0]              match_count;
+  wire                    freeze;
+  wire [4:0]              read_limit;
+  wire                    read_done;
+  wire                    candidates_left;
+  wire                    queue_busy;
+  wire                    record_valid;
+  wire                    record_taken;
+  wire [266:0]            record_data;
 
   dmw_ray_queue u_queue (
     .clk             (clk),
@@ -214,7 +218,8 @@ module dmw_top #(
     .match_sub       (match_sub),
     .match_count     (match_count),
     .freeze          (freeze),
-    .read_enable     (read_enable),
+    .read_limit      (read_limit),
+    .stall           (stall[STALL_QUEUE]),
     .read_done       (read_done),
     .candidates_left (candidates_left),
     .busy            (queue_busy),
@@ -251,11 +256,10 @@ module dmw_top #(
   );
 
   // Batcher
-  wire [STALL_COPIES-1:0] stall;
-  wire [7:0]              batch_timeout;
-  wire [NUM_TILES-1:0]    dispatch_tile;
-  wire                    start;
-  wire [NUM_TILES-1:0]    result_taken;
+  wire [7:0]           batch_timeout;
+  wire [NUM_TILES-1:0] dispatch_tile;
+  wire                 start;
+  wire [NUM_TILES-1:0] result_taken;
 
   dmw_batcher #(.NUM_TILES(NUM_TILES)) u_batcher (
     .clk             (clk),
@@ -269,7 +273,7 @@ module dmw_top #(
     .match_sub       (match_sub),
     .match_count     (match_count),
     .freeze          (freeze),
-    .read_enable     (read_enable),
+    .read_limit      (read_limit),
     .read_done       (read_done),
     .candidates_left (candidates_left),
     .queue_busy      (queue_busy),
@@ -337,6 +341,7 @@ module dmw_top #(
 
   // Tiles
   genvar tile;
+  wire [NUM_TILES*2-1:0] tile_scan_out;
 
   generate
     for (tile = 0; tile < NUM_TILES; tile = tile + 1) begin : g_tile
@@ -355,10 +360,15 @@ module dmw_top #(
         .step        (tile_step[tile]),
         .scan_en     (scan_en),
         .scan_in     (scan_in[tile*2 +: 2]),
-        .scan_out    (scan_out[tile*2 +: 2])
+        .scan_out    (tile_scan_out[tile*2 +: 2])
       );
     end
   endgenerate
+
+  // Hold the scan outputs low outside shift
+  // The tiles' chains end on data flops that have no reset, so their ends
+  // would otherwise stay unknown after reset.
+  assign scan_out[NUM_TILES*2-1:0] = tile_scan_out & {(NUM_TILES*2){scan_en}};
 
   // Tie off the top's own chains, which are stitched after synthesis
   assign scan_out[44:NUM_TILES*2] = {(45-NUM_TILES*2){1'b0}};
