@@ -325,19 +325,25 @@ one.
    tiles see ``start`` in the same cycle.
 
 The queue's SRAM stands at the west edge, so the queue drives it from
-registers only. The address and enables are registered after the queue
-chooses an access, and the write data is the staging buffer's head register,
-which holds the oldest staged record. An access reaches the macro in the
-cycle after the queue chooses it, and a written ray enters the side table at
-the end of that cycle. Read data lands in the queue's capture buffer one
-cycle after the macro's read. Issue freezes the batch's rays in the cycle of
-the height read, the first record read is chosen two cycles after that, and
-each record can be dispatched three cycles after its read was chosen. Reads
-win over staged writes until seven records wait to be written. The capture
-buffer has three entries, so a burst reads one record a cycle while the
-dispatch takes one a cycle. The batcher's loop from issue to the next issue
-is then 30 cycles when enough rays wait, inside the 32 cycles of a full
-batch.
+registers only, and its choice between a read and a write reads only
+registers that are placed beside the macro. The address and enables are
+registered after the queue chooses an access, and the write data is the
+staging buffer's head register, which holds the oldest staged record. An
+access reaches the macro in the cycle after the queue chooses it, and a
+written ray enters the side table at the end of that cycle. Read data lands
+in the queue's capture buffer one cycle after the macro's read. Issue
+freezes the batch's rays in the cycle of the height read, the first record
+read is chosen two cycles after that, and each record can be dispatched
+three cycles after its read was chosen.
+
+At the freeze the queue loads the batch's size limit as its read budget,
+and it reads until the budget or the batch's rays run out. Reads win over
+staged writes until seven records wait to be written. Every read claims an
+entry of the capture buffer when it is chosen, and the entry comes back to
+the queue in the cycle after its record is dispatched. The capture buffer
+has four entries, so a burst reads one record a cycle while the dispatch
+takes one a cycle. The batcher's loop from issue to the next issue is then
+30 cycles when enough rays wait, inside the 32 cycles of a full batch.
 
 The spine carries the height block from the SRAM read to every tile's store
 in at most 6 cycles, with register stages along the spine.
@@ -394,19 +400,19 @@ that times out after ``T + 5``, with ``T`` the timeout.
 Stall
 -----
 
-The collector asserts the stall when its result FIFO has two free entries
-or fewer after the current cycle. A result leaving on the port in that cycle
-is not counted, which keeps the late ``result_ready`` pin off the stall
-path. The stall is registered once at the top,
-in copies for each group of tiles and for each top region. On the next edge
-it freezes every pipeline flop in the tiles and everything from the
-batcher's issue to the collector FIFO's write: the batcher's timers, the
-spine's broadcast, dispatch and result stages, and the arbiter. The
-registers that capture the SRAMs' read data still capture during a stall,
-because an SRAM's output is valid only in the cycle after its read, and the
-queue's capture buffer has room for the two reads that can be in flight.
-The result port keeps draining the FIFO. No multicycle or false path is
-allowed on a stall or broadcast path.
+The collector asserts the stall when its result FIFO has two free entries or
+fewer after the current cycle. A result leaving on the port in that cycle is
+not counted, which keeps the late ``result_ready`` pin off the stall path.
+The stall is registered once at the top, in copies for each group of tiles,
+for each top region and for the queue's read choice. On the next edge it
+freezes every pipeline flop in the tiles and everything from the batcher's
+issue to the collector FIFO's write: the batcher's timers, the queue's
+record reads, the spine's broadcast, dispatch and result stages, and the
+arbiter. The registers that capture the SRAMs' read data still capture
+during a stall, because an SRAM's output is valid only in the cycle after
+its read, and every read in flight holds a claim on an entry of the queue's
+capture buffer. The result port keeps draining the FIFO. No multicycle or
+false path is allowed on a stall or broadcast path.
 
 Size
 ----
@@ -444,14 +450,25 @@ on.
 
 The top is 426.384 x 218.16 um (1.95:1, 93,020 um2). The SRAM column sets
 the height: 84 + 84 + 46.8 um of macros on the west edge, mirrored so that
-their pins face east. Two rows of tiles and a 10.8 um spine take only
-175 um, so the rows leave a band of 21.6 um north and south of the array.
-From west to east come the column (33.25 um), its halo (2.16 um), a front
-band of 21.6 um, and nine tiles at a pitch of 41.04 um with 2.16 um plain
-channels. The lower row of nine tiles is in MX and the upper row of seven
-in R0, both facing the spine. The upper row ends two pitches short of the
-east edge, and the 80 x 80 um keep-out fills the top of that pocket, with
-the collector below it beside the spine and the result pins.
+their pins face east. The two rows of tiles take 164.16 um of it, each
+row keeps one row of sites (0.27 um) from the die edge, and the spine takes
+the remaining 53.46 um. From west to east come the column (33.25 um),
+its halo (2.16 um), a front band of 21.6 um, and nine tiles at a pitch of
+41.04 um with 2.16 um plain channels. The lower row of nine tiles is in MX
+along the south edge and the upper row of seven in R0 along the north
+edge, both facing the spine. The upper row ends two pitches short of the east edge,
+and the 80 x 80 um keep-out fills the top of that pocket, with the
+collector below it in the spine's east end, beside the result pins.
+
+The spine is wider than the 12 um first planned. A 10.8 um spine with bands
+of 21.6 um north and south of the array left 497,252 of global route
+overflow, 44% of it in the spine and 43% over the tiles within 20 um of
+it. The spine carries 512 broadcast and 256 dispatch bits to every tile
+and 1,152 result bits to the collector, about 1,900 wires at its east end.
+Over a tile only M7 runs north and south, and its 607 tracks cannot take
+the drops of a tile's 856 pins as well as the wires that cross to the
+other row, so the buses must run in the spine itself. The wider spine
+takes the area of the two bands, so the regions keep their size.
 
 The top's cells are placed only in its regions, which are the rows that
 remain after the floorplan cuts them to the regions' boxes. The front band
@@ -461,11 +478,9 @@ was sized from the first placed top so that the regions come to 52%.
 region          area um2   extent
 =============== ========== ================================================
 front band      4,701      between the SRAM halo and the array
-south band      7,878      under the lower row, to the east edge
-north band      6,172      over the upper row, to the keep-out
-spine           3,989      10.8 um, from the front band to the east edge
-collector       1,877      under the keep-out, east of the upper row
-total           24,617     blocked remainder 208 um2, 0.22% of the die
+spine           19,746     53.46 um, from the front band to the east edge
+collector       173        under the keep-out, east of the upper row
+total           24,619     blocked remainder 208 um2, 0.22% of the die
 =============== ========== ================================================
 
 Tile utilization is the tile's placed standard-cell area over its core. Top

@@ -28,13 +28,15 @@ TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc \
-	$(TILE_VIEWS)/dmw_tile.lef $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
+# The tile's abstract sets the floorplan from synthesis on, and its timing
+# views count from the clock tree on, where the top's tree leads the tile
+# pins by the view's insertion delay.
+TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc $(TILE_VIEWS)/dmw_tile.lef
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/tile_stacks.tcl \
 	flow/top/tile_tracks.tcl flow/top/pins.tcl flow/scripts/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/place.tcl
 TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
-	flow/top/clock_figures.tcl
+	flow/top/clock_figures.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
 	flow/top/tile_tracks.tcl
 TOP_FINAL_INPUTS := flow/top/final_rc.tcl flow/top/final_figures.tcl flow/top/clock_figures.tcl
@@ -143,3 +145,7 @@ top-report: $(TOP_RESULTS)/3_place.odb
 # Draw the placed top
 top-image: $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/top/save_image.tcl RUN_LOG_NAME_STEM=3_image
+
+# Route the placed top globally in five rounds, to judge its floorplan
+top-route-probe: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe

@@ -33,3 +33,5 @@ dmw_top-grt-derate,c977383,dmw_top,grt,,,,543773,,,,two rounds with 15% on M2 an
 dmw_top-grt-five-rounds,c977383,dmw_top,grt,-786.3,-356380,-170.9,497252,,14579,91998,five rounds on the kept tree without pin access; 44% of the overflow in the spine and 43% over the tiles beside it; top flop spread 253 ps SS; scan_en at 0
 dmw_top-grid-islands,c977383,dmw_top,place,,,,,,,,check_power_grid failed (PSM-0069): SRAM column and core grids met only through their M9 pins; core M8 pairs every 10.8 um over the column; both supplies connected; same placement
 dmw_top-grt,c977383,dmw_top,grt,,,,,,14579,91998,stage run with pin access stopped in round 19 after 3 h 52 min; overflow of the 20000 listed gcells rose from 123738 (round 5) to 169578 (round 15); detailed routing not started
+dmw_tile-route-clearance,bee0bf6,dmw_tile,route,,,,0,3230,,15434,pins 200 nm from the M5 straps (886 slots); 1358 hold cells; 3230 markers after pass 7 against 509 at pass 8 before; stopped in pass 8; clearance back to 84 nm
+dmw_top-place-spine,bee0bf6,dmw_top,place,139.7,0.0,-10.4,7105,,11381,67675,spine 53.46 um and no north or south bands; queue read choice from local registers; tile abstract from the 200 nm clearance tile; five-round global route probe 7105 overflow (was 497252); 46.2% of regions

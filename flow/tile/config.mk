@@ -76,6 +76,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
+# The detailed router came down to 14 markers by pass 32 and then spent
+# about 100 minutes on one stubborn pass for three of them. It stops after
+# pass 32, and the clean-up stage reroutes the nets of what is left.
+export DETAILED_ROUTE_END_ITERATION = 32
+
 # Finishing
 # The final report reads the extracted parasitics once, into one corner.
 # final_figures.tcl reads them again into each corner and prints the figures.

@@ -35,15 +35,21 @@ export ADDER_MAP_FILE  =
 export SYNTH_ARGS      = -noabc
 
 # Floorplan
-# The height holds the SRAM column. Two rows of tiles around a 10.8 um spine
-# leave a band of 21.6 um north and south of the array. The width holds
-# the column, a front band of 21.6 um and nine tiles with 2.16 um channels.
+# The height holds the SRAM column. The two rows of tiles take all of it
+# but a 53.46 um spine, which holds the spine's stages, the result
+# registers and the buses that run along them, and a row at the north and
+# south edges. A tile on the die edge lies outside the detailed placer's
+# grid, which starts a row in, and fails its padding check (DPL-0011). A 10.8 um spine with bands of 21.6 um
+# north and south of the array left 497,252 of global route overflow, most
+# of it in and beside the spine (run dmw_top-grt-five-rounds). The width
+# holds the column, a front band of 21.6 um and nine tiles with 2.16 um
+# channels.
 # Every size is a multiple of 2.16 um, the common grid of rows and M4
 # tracks, and the array starts on the 0.432 um grid of sites and tracks.
 export DIE_AREA        = 0 0 426.384 218.16
 export CORE_AREA       = 0 0 426.384 218.16
 export TOP_TILE_CHANNEL = 2.16
-export TOP_SPINE_HEIGHT = 10.8
+export TOP_SPINE_HEIGHT = 53.46
 export TOP_SRAM_HALO   = 2.16
 export TOP_BAND_LENGTH = 400
 export TOP_KEEPOUT     = 80

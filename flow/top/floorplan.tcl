@@ -34,8 +34,9 @@ if {[llength $tiles] != 16 || [llength $height_rams] != 2 || [llength $queue_ram
 }
 
 # Array geometry
-# Two rows of tiles face the spine at mid-height, with a band for the top's
-# own logic north and south of them. The lower row ends at the east edge
+# Two rows of tiles face the spine at mid-height. Each row keeps at least
+# a row of sites from the die edge, and more where the height leaves a
+# band for the top's own logic. The lower row ends at the east edge
 # and the upper row two pitches short of it, which leaves the north-east
 # corner to the keep-out and the collector.
 set tile_master [[lindex $tiles 0] getMaster]
@@ -51,8 +52,8 @@ set array_x [expr {$die_width - ($lower_columns - 1) * $pitch - $tile_width}]
 set spine_y [expr {$band + $tile_height}]
 set upper_y [expr {$spine_y + $spine}]
 set upper_end [expr {$array_x + ($upper_columns - 1) * $pitch + $tile_width}]
-if {$band < 0 || abs($band / 2.16 - round($band / 2.16)) > 1e-6} {
-  utl::error FLW 933 "die height $die_height um leaves bands of $band um around tiles of $tile_height um, not a multiple of 2.16 um"
+if {$band < 0.27 - 1e-6 || abs($band / 0.27 - round($band / 0.27)) > 1e-6} {
+  utl::error FLW 933 "die height $die_height um leaves bands of $band um around tiles of $tile_height um, not a whole number of rows"
 }
 if {abs($array_x / 0.432 - round($array_x / 0.432)) > 1e-6} {
   utl::error FLW 934 "die width $die_width um puts the array at $array_x um, off the 0.432 um grid of sites and tracks"
@@ -121,11 +122,15 @@ set band_end [expr {$front_end + $::env(TOP_BAND_LENGTH)}]
 set collector_x [expr {$upper_end + $channel}]
 set regions [dict create \
   front [list [snapped_box $front_x $row_height $front_end [expr {$die_height - $row_height}]]] \
-  south [list [snapped_box $front_end $row_height [expr {min($band_end, $die_width)}] $band]] \
-  north [list [snapped_box $front_end [expr {$die_height - $band}] \
-    [expr {min($band_end, $die_width - $keepout)}] [expr {$die_height - $row_height}]]] \
   spine [list [snapped_box $front_end $spine_y $die_width $upper_y]] \
   collector [list [snapped_box $collector_x $upper_y $die_width [expr {$die_height - $keepout}]]]]
+
+# Add the bands north and south of the array, where the height leaves them
+if {$band > $row_height} {
+  dict set regions south [list [snapped_box $front_end $row_height [expr {min($band_end, $die_width)}] $band]]
+  dict set regions north [list [snapped_box $front_end [expr {$die_height - $band}] \
+    [expr {min($band_end, $die_width - $keepout)}] [expr {$die_height - $row_height}]]]
+}
 
 # Keep the channels and the keep-out clear
 # Channels between tiles, and the one between the array and the front

@@ -7,10 +7,12 @@ set die [$block getDieArea]
 set spine_bottom [$die yMin]
 set spine_top [$die yMax]
 set ram_right [$die xMin]
+set array_left [$die xMax]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [[$inst getMaster] getName]
   if {$master eq "dmw_tile"} {
+    set array_left [expr {min($array_left, [$box xMin])}]
     if {[$inst getOrient] eq "MX"} {
       set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
     } else {
@@ -123,9 +125,10 @@ set result_pins [concat result_valid result_ready [bus_bits result_data]]
 incr placed [place_group $result_pins $east M4 east]
 
 # South edge
-# The ring pins come first from the west, beside the ring stop at the
-# south end of the front band, then scan, each chain's pair together.
-set south [edge_slots M5 [expr {$ram_right + [ord::microns_to_dbu 2.16]}] [$die xMax] $columns]
+# The lower row of tiles stands on the south edge, so the south pins take
+# the front band's end only. The ring pins come first from the west, beside
+# the ring stop, then scan, each chain's pair together.
+set south [edge_slots M5 [expr {$ram_right + [ord::microns_to_dbu 2.16]}] [expr {$array_left - [ord::microns_to_dbu 0.5]}] $columns]
 set ring_pins [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data] ring_out_valid [bus_bits ring_out_data]]
 incr placed [place_group $ring_pins $south M5 south]
 set scan_pins [list scan_en]

@@ -171,6 +171,12 @@ proc undriven_net {bterm} {
 # stage. The last flop drives the port through a buffer, or through an
 # inverter when the chain is odd, so that scan_out repeats scan_in exactly
 # one chain length later.
+# Open scan_en to the port gates
+# The placer's setup holds the net untouched, which also bars new pins on
+# it, so that is lifted for the connections and restored.
+set scan_enable [input_net [$block findBTerm scan_en]]
+set scan_enable_held [$scan_enable isDoNotTouch]
+$scan_enable setDoNotTouch 0
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "# chain\tposition\tinstance\tinverted"
 puts $report "# The flop at a position holds the bit shifted in position + 1 cycles earlier, at QN; inverted says whether that bit is complemented there."
@@ -196,7 +202,19 @@ foreach order $chains scan_in $scan_ins scan_out $scan_outs {
   $end setLocation [$last_box xMin] [$last_box yMin]
   $end setPlacementStatus PLACED
   [$end findITerm A] connect $previous
-  [$end findITerm Y] connect [undriven_net $scan_out]
+  set driven [odb::dbNet_create $block "scan_out_chain$chain"]
+  [$end findITerm Y] connect $driven
+
+  # Hold the port low outside shift
+  # The chains end on data flops without reset, whose outputs would
+  # otherwise be unknown after reset.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate$chain"]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $driven
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect [undriven_net $scan_out]
   puts "scan chains: chain $chain, $length flops, last [[lindex $order end] getName]"
 }
 close $report
+$scan_enable setDoNotTouch $scan_enable_held
