@@ -35,3 +35,4 @@ dmw_top-grid-islands,c977383,dmw_top,place,,,,,,,,check_power_grid failed (PSM-0
 dmw_top-grt,c977383,dmw_top,grt,,,,,,14579,91998,stage run with pin access stopped in round 19 after 3 h 52 min; overflow of the 20000 listed gcells rose from 123738 (round 5) to 169578 (round 15); detailed routing not started
 dmw_tile-route-clearance,bee0bf6,dmw_tile,route,,,,0,3230,,15434,pins 200 nm from the M5 straps (886 slots); 1358 hold cells; 3230 markers after pass 7 against 509 at pass 8 before; stopped in pass 8; clearance back to 84 nm
 dmw_top-place-spine,bee0bf6,dmw_top,place,139.7,0.0,-10.4,7105,,11381,67675,spine 53.46 um and no north or south bands; queue read choice from local registers; tile abstract from the 200 nm clearance tile; five-round global route probe 7105 overflow (was 497252); 46.2% of regions
+dmw_top-grt-spine,6419249,dmw_top,grt,52.7,0.0,10.0,13482,,,75234,tree on the 53.46 um spine after -no_obstruction_aware (first try DPL-0036); 5802 hold buffers; skew 99.1 ps SS with one SRAM 69.3 ps early; global route stopped at round 10 (22106 at round 5 and 13482 at round 10)

@@ -395,9 +395,11 @@ lappend taps {*}[add_lanes $ring_tap ring]
 # not from the flow's repair of long clock wires, which placed them on
 # one side only and unbalanced the tree by up to 250 ps. The spacing rule
 # of the tree's nets is left off, because the global router loops on it
-# (GRT-0273) and drops it in the end.
+# (GRT-0273) and drops it in the end. Its obstruction mode is off too: it
+# took the tiles as one blockage over the spine and moved 74 buffers to
+# the die's north edge, out of the legalizer's reach (DPL-0036).
 set clock_nets [join [lmap net $taps { $net getName }]]
-set ::env(CTS_ARGS) [list -clk_nets $clock_nets -sink_clustering_enable \
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets -sink_clustering_enable -no_obstruction_aware \
   -distance_between_buffers 50 -balance_levels -no_insertion_delay -apply_ndr none \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L]
 

@@ -64,16 +64,19 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2
 
 # Layer connections
 # Cut pitches keep the stacked vias apart as the rule deck wants, which
-# pdngen's own arrays are not.
+# pdngen's own arrays are not. Stacks from M5 to M8 take three rows of
+# cuts. A full array under the 1.6 um M8 strap left an M6 landing as tall
+# as the strap, which cut a third of the M6 tracks wherever a stack stood,
+# and M6 carries the buses along the spine and over the rows.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
 # Stacks from the top's M8 land on the tiles' M5 straps.
 define_pdn_grid -macro -cells dmw_tile -name tile -voltage_domains CORE
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3
 
 # SRAMs
 # M5 straps tie the macros' M4 supply rails to the core's M8 pairs, which
@@ -81,4 +84,4 @@ add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.08 0.08}
 define_pdn_grid -macro -cells {fakeram7_256x256 fakeram7_64x256} -name sram -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3

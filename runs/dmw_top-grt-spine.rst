@@ -1,0 +1,70 @@
+Control top clock tree and global routing on the wide spine
+===========================================================
+
+This run took the top of commit 6419249 (53.46 um spine, queue read
+choice from local registers) through its clock tree into global routing,
+six threads. The tile's abstract and timing views came from the tile's
+clock tree database, because the routed tile was not ready.
+
+Clock tree
+----------
+
+The first attempt stopped in the flow's legalization after the tree
+(DPL-0036 on 74 cells). The tree builder, in its obstruction mode, took
+the tiles as one blockage that covers the spine, and moved the buffers of
+three spine taps to y = 218.16 um, the die's north edge, more than 60 um
+from any row. ``clock_tree.tcl`` now passes ``-no_obstruction_aware``,
+and the buffers stay in the spine.
+
+.. code-block:: text
+
+   clock slow: top flops 504.1 to 568.1 ps, mean 538.3, spread 64.0
+   clock slow: tile pins 379.1 to 389.2 ps, mean 385.6, tile insertion 162.2, tile flops from 547.8 ps (+9.5 from the top mean)
+   clock slow: SRAM u_heights.u_half0.u_ram/clk at 551.6 ps (+13.3 from the top mean)
+   clock slow: SRAM u_heights.u_half1.u_ram/clk at 469.0 ps (-69.3 from the top mean)
+   clock slow: SRAM u_queue.u_sram.u_ram/clk at 554.0 ps (+15.7 from the top mean)
+   clock slow: skew over top flops, tile flops and SRAMs 99.1 ps
+   clock fast: skew over top flops, tile flops and SRAMs 51.2 ps
+   [INFO RSZ-0032] Inserted 5802 hold buffers.
+   worst slack max 52.7
+   worst slack min 10.0
+
+After repair setup is +52.7 ps at SS and hold +10.0 ps at FF with
+5,802 hold buffers (8,315 on the earlier floorplan), and 75,234 cells.
+One height SRAM's clock pin is 69.3 ps ahead of the top's flops, against
+the 30 ps that the design review allows (R12). Its driver hangs on a lane
+as a plain sink, while the flops sit behind clock gates.
+``clock_balance.tcl`` now pads each SRAM's driver to the flops' mean.
+
+Global routing
+--------------
+
+The stage's router was stopped at its tenth round after 35 minutes,
+since at about 6 minutes a round it would not end within the session.
+Its overflow fell between the reports:
+
+=========== ========== =====================================================
+round       overflow   largest shares
+=========== ========== =====================================================
+5           22,106     spine horizontal 4,886; front band at y = 60 to 100 um
+                       vertical 5,918; over the lower row beside the spine
+                       3,947
+10          13,482     spine horizontal 2,739; front band 3,747; lower row
+                       2,753
+=========== ========== =====================================================
+
+The horizontal overflow in the spine and over the rows lies where the
+grid's stacks from M5 to M8 stand. Each stack had a full via array under
+its 1.6 um M8 strap, so its M6 landing blocked 25 M6 tracks, about a
+third of them at every stack column. ``pdn.tcl`` now limits these stacks
+to three rows of cuts, which leaves an M6 landing of 0.214 um. The
+kit's via resistance (0.012 ohm a cut on V5) makes the loss of cuts
+small for the drop.
+
+What was not checked
+--------------------
+
+- The routing was stopped, so no routed top, timing on global routes or
+  free M7 track count on the global routes exists from this run.
+- The tile views were written from the tile's clock tree database, not
+  from the routed tile.
