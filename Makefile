@@ -112,3 +112,20 @@ ci-early: tile-ci
 	$(MAKE) top-tile-views
 	$(MAKE) top-synth
 	signoff run signoff/dmw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(SIGNOFF_CI)/ci_top_early
+
+# Rebuild and sign off
+# Every level is built to GDS from the saved stages, and each sign-off run
+# and own check goes on past a failing one, so that all misses are listed.
+# It runs outside CI and stops with an error when anything failed.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) tile-final || exit 1; \
+	signoff run signoff/dmw_tile.toml -j 8 --out build/signoff/dmw_tile || status=1; \
+	$(MAKE) top-tile-views || exit 1; \
+	$(MAKE) top-final || exit 1; \
+	signoff run signoff/dmw_top.toml -j 8 --out build/signoff/dmw_top || status=1; \
+	for check in check-flat-timing check-skew check-scan-shift check-four-state; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -23,7 +23,8 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # The functional budgets are kept, so that the ports are timed alike in
-# both modes.
+# both modes. The same spine registers drive the tile's inputs in shift,
+# so their least input delay is the same 25 ps.
 set outside [at_mean_arrival clk]
 
 # Scan chains
@@ -34,12 +35,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Stall
 set_input_delay {*}$outside -max 410 [get_ports stall]
-set_input_delay {*}$outside -min 0 [get_ports stall]
+set_input_delay {*}$outside -min 25 [get_ports stall]
 
 # Broadcast, dispatch and batch control
 set spine_inputs [get_ports {rst_n start bcast_valid bcast_data[*] disp_valid disp_data[*] res_ack}]
 set_input_delay {*}$outside -max 400 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min 25 $spine_inputs
 
 # Result and step
 set spine_outputs [get_ports {res_valid res_data[*] step}]

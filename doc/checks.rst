@@ -135,8 +135,9 @@ Scan shift
 ----------
 
 ``scripts/scan_shift.py`` first traces every chain through the netlist,
-from ``scan_in[n]`` through scan inputs, buffers, inverters and the tile
-boundary to ``scan_out[n]``, and counts its flops and inversions. A chain
+from ``scan_in[n]`` through scan inputs, buffers, inverters, the AND gate
+with ``scan_en`` that ends each chain, and the tile boundary to
+``scan_out[n]``, and counts its flops and inversions. A chain
 that ends anywhere else, branches, or leaves a scan flop out fails. It
 then simulates the netlist in Icarus with the kit's cell models, with
 ``scan_en`` high and every clock at 10 ns, and shifts an independent

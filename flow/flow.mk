@@ -26,7 +26,7 @@ TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/dmw_tile.sdc flow/scripts/rtl_files
 TILE_FLOORPLAN_INPUTS := flow/tile/pdn.tcl flow/tile/pins.tcl flow/scripts/scan_swap.tcl
 TILE_PLACE_INPUTS := flow/tile/place.tcl flow/scripts/scan_stitch.tcl
 TILE_CTS_INPUTS := constraints/dmw_tile.sdc flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
-TILE_ROUTE_INPUTS := constraints/dmw_tile.sdc flow/tile/global_route.tcl flow/tile/route_cleanup.tcl
+TILE_ROUTE_INPUTS := constraints/dmw_tile.sdc flow/tile/global_route.tcl flow/tile/route_cleanup.tcl flow/tile/route_eco.tcl
 TILE_FINAL_INPUTS := flow/tile/final_figures.tcl
 TILE_VIEWS := $(TILE_WORK)/views
 
@@ -84,13 +84,24 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_INPUTS)/cts.sha256
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
 
 # Markers that the detailed router leaves are cleared by rerouting their
-# nets on the routed database, before the fill cells go in.
+# nets on the routed database, before the fill cells go in. What the
+# clean-up leaves is routed again with the supply stacks beside it taken
+# out.
 TILE_ROUTE_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_drc.rpt
+TILE_CLEANUP_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_cleanup_drc.rpt
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha256
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt do-5_2_route
+	rm -f $(TILE_RESULTS)/5_2_cleanup_nets.txt
 	if grep -q "violation type" $(TILE_ROUTE_REPORT); then \
-	  $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/route_cleanup.tcl \
-	    RUN_LOG_NAME_STEM=5_2_cleanup; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/route_cleanup.tcl \
+	      RUN_LOG_NAME_STEM=5_2_cleanup && break; \
+	    test $$attempt -lt 6 || exit 1; \
+	  done; \
+	  if grep -q "violation type" $(TILE_CLEANUP_REPORT); then \
+	    $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/route_eco.tcl \
+	      RUN_LOG_NAME_STEM=5_2_eco; \
+	  fi; \
 	fi
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -149,7 +149,8 @@ proc scan_input {net} {
   return 0
 }
 # Repair may put buffers and inverter pairs into a chain, so a net leads on
-# if a buffer tree from it reaches a scan input or a scan output.
+# if a buffer tree from it reaches a scan input or a scan output. A chain
+# may also end in an AND gate with scan_en, entered on its A pin.
 proc scan_reaches {net depth} {
   if {$net eq "NULL"} {
     return 0
@@ -162,7 +163,7 @@ proc scan_reaches {net depth} {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|AND2)} $master]} {
       if {[scan_reaches [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
         return 1
       }
@@ -194,7 +195,7 @@ foreach bterm [$block getBTerms] {
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SI"} {
         set next [$iterm getInst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|AND2)} $master]} {
         set out [[[$iterm getInst] findITerm Y] getNet]
         if {[scan_reaches $out 8]} {
           set through $out

@@ -336,6 +336,11 @@ class Design:
                     output = self.connection(module, instance, "Y")
                     if output is not None:
                         queue.append((path, output, parity ^ 1))
+                elif re.match(r"AND2x", kind) and pin_bit in ("A", "B"):
+                    # A chain's end is gated with scan_en, which shift holds high
+                    output = self.connection(module, instance, "Y")
+                    if output is not None:
+                        queue.append((path, output, parity))
         return found
 
     def trace(self, chain):

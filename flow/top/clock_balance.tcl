@@ -3,6 +3,22 @@
 source [file join [file dirname [info script]] clock_figures.tcl]
 set block [ord::get_db_block]
 
+# Stop on clock pins that the tree left unconnected
+# In one run seven split clock-gate copies came out of the tree with no net
+# on CLK, which left their flops unclocked and was seen only by the scan
+# shift simulation.
+set loose {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match SDFH* $master] && ![string match DFF* $master]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose]} {
+  utl::error FLW 971 "clock balance: [llength $loose] clock pins left unconnected by the tree, first [lrange $loose 0 4]"
+}
+
 # Hang the SRAMs on their drivers
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
