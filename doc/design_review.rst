@@ -109,16 +109,17 @@ Bench runs are named as the bench's ``+test=`` argument.
      - SRAM clock pins come off the macro tree and hang on the register
        tree; tile clock pins are driven early by the tile's insertion delay.
      - flat skew script (not yet run on final databases); SRAM clock pins
-       6.0 to 12.3 ps after the top's flops at SS in the top's clock tree
-       record
+       -14.8 to +15.7 ps from the mean of the top's flops at SS, once each
+       SRAM's driver is padded, in the top's global routing record
    * - R13
      - All bus trunks over one row need more M7 tracks than a tile has.
      - medium
-     - Half the trunks run over each row, and via stacks line up with the
-       tiles' straps. The tile came out 38.88 um wide, which has 607 M7
-       tracks, and the top's stacks leave 589 of them free, so the row is
-       open again.
-     - top global route with no overflow (not run yet)
+     - The buses run along a 53.46 um spine and spill onto M6 over the
+       rows, and via stacks land only on each tile's middle strap pair. The
+       tile came out 38.88 um wide, which has 607 M7 tracks, and the top's
+       stacks leave 602 of them free.
+     - top global route with no overflow (not reached: 11,183 of overflow
+       after 15 rounds, in the top's global routing record)
    * - S1
      - Queue records A and B are read in consecutive cycles, the stall rises
        while A waits in the capture register, and B overwrites A.

@@ -68,3 +68,47 @@ What was not checked
   free M7 track count on the global routes exists from this run.
 - The tile views were written from the tile's clock tree database, not
   from the routed tile.
+
+Rerun with three-row stacks and padded SRAM clocks
+--------------------------------------------------
+
+The top of commit 6006566 went through the same stages. The placement came
+out the same. The SRAM pads took the early height SRAM from -69.3 ps to
+-14.8 ps from the top's flops, and the skew over the top's flops, the tile
+flops and the SRAM clock pins from 99.1 to 64.0 ps at SS (40.6 ps at FF).
+Setup and hold after repair were unchanged (+52.7 and +10.0 ps).
+
+The thinner stacks helped global routing only a little, and the router
+stalled at about 11,000:
+
+=========== ========================= ==========================
+round       overflow, full stacks     overflow, three-row stacks
+=========== ========================= ==========================
+5           22,106                    20,497
+10          13,482                    12,119
+15          not reached               11,183
+=========== ========================= ==========================
+
+At round 15 the largest shares were the front band beside the first height
+SRAM between y = 60 and 80 um (2,462, vertical), the spine (2,123,
+horizontal) and the lower row of tiles within 10 um of the spine (1,393,
+horizontal). The run was stopped in round 16. About 2,300 to 2,900 nets
+cross any north-south cut through the array, against some 3,000
+horizontal tracks in the spine and 1,280 on M6 over each row, so the
+router has to take a large share of the buses over the rows, and it does
+so only slowly.
+
+Unclocked clock-gate copies
+---------------------------
+
+The scan shift simulation of this run's clock tree netlist (with the
+tile's clock tree netlist) passed the 32 tile chains and the ring
+chain, and failed nine of the twelve compute chains, whose outputs stayed
+unknown. A probe found the first unknown flop of chain 32 with an unknown
+clock, behind ``u_collect.u_fifo.g_entry[0].u_entry.g_group[0].u_gate.u_icg_2``,
+whose ``CLK`` pin had no net. Seven split clock-gate copies, all in the
+collector's FIFO and the queue's capture and staging buffers, lost their
+clock connection in the clock tree stage; the placed database has none.
+Their flops are unclocked. The cause has not been found.
+``clock_balance.tcl`` now stops the stage on any clock gate or flop whose
+clock pin has no net (it finds these seven on that database).

@@ -36,3 +36,5 @@ dmw_top-grt,c977383,dmw_top,grt,,,,,,14579,91998,stage run with pin access stopp
 dmw_tile-route-clearance,bee0bf6,dmw_tile,route,,,,0,3230,,15434,pins 200 nm from the M5 straps (886 slots); 1358 hold cells; 3230 markers after pass 7 against 509 at pass 8 before; stopped in pass 8; clearance back to 84 nm
 dmw_top-place-spine,bee0bf6,dmw_top,place,139.7,0.0,-10.4,7105,,11381,67675,spine 53.46 um and no north or south bands; queue read choice from local registers; tile abstract from the 200 nm clearance tile; five-round global route probe 7105 overflow (was 497252); 46.2% of regions
 dmw_top-grt-spine,6419249,dmw_top,grt,52.7,0.0,10.0,13482,,,75234,tree on the 53.46 um spine after -no_obstruction_aware (first try DPL-0036); 5802 hold buffers; skew 99.1 ps SS with one SRAM 69.3 ps early; global route stopped at round 10 (22106 at round 5 and 13482 at round 10)
+dmw_top-grt-spine-rerun,6006566,dmw_top,grt,52.7,0.0,10.0,11183,,,75234,three-row M5 to M8 stacks and SRAM pads; skew 64.0 ps SS 40.6 ps FF; global route 20497 at round 5 12119 at round 10 11183 at round 15; stopped in round 16; seven split clock-gate copies left with no clock net
+dmw_tile-route-eco,017f024,dmw_tile,route,189.3,0.0,-4.1,0,0,2086,15336,router stopped after pass 32 at 14 markers; clean-up 2 attempts (DRT-1231 once) to 5; ECO took out 48 supply shapes at the first strap pair and reached 0; sign-off 24 passed; hold -4.1 ps SS on 16 inputs and IR 0.60% fail
