@@ -46,12 +46,20 @@ set pitch [expr {([lindex $column_xs end] - [lindex $column_xs 0]) / 8}]
 # Add a clock buffer centred on a point
 # Names follow the tree builder's, with clkbuf_ for cells and clknet_ for
 # nets. The detailed placer moves the cell onto the nearest free sites.
+# No two cells take one origin. The tree builder keeps only one of two
+# sinks at the same point, and left seven gate copies of interleaved
+# registers without a clock net.
+set ::taken_origins [dict create]
 proc place_centred {inst x y} {
   set master [$inst getMaster]
   set site [ord::microns_to_dbu 0.054]
   set row [ord::microns_to_dbu 0.27]
   set left [expr {int(round(($x - [$master getWidth] / 2.0) / $site)) * $site}]
   set bottom [expr {int(round(($y - [$master getHeight] / 2.0) / $row)) * $row}]
+  while {[dict exists $::taken_origins "$left $bottom"]} {
+    incr left [expr {4 * $site}]
+  }
+  dict set ::taken_origins "$left $bottom" 1
   $inst setLocation $left $bottom
   $inst setPlacementStatus PLACED
 }
