@@ -91,8 +91,48 @@ power                     1.56 mW            1.56 mW
 passing checks            21                 24
 ========================= ================== ==================
 
-With both misses listed in ``signoff/pending`` the verdict becomes OPEN;
-see the README for the run that shows it.
+With both misses listed in ``signoff/pending``, the full run on the same
+database ends OPEN (commit 8e954ff):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 9 s
+   PASS  grid         7 of 7 items passed, 16 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  parasitics   3 of 3 items passed, 41 s
+   PASS  electrical   13 of 13 items passed, 41 s
+   PASS  equiv        5 of 5 items passed, 41 s
+   OPEN  slack        28 of 30 items passed, 42 s
+   PASS  corners      11 of 11 items passed, 42 s
+   PASS  crossings    2 of 2 items passed, 74 s
+   PASS  lvs          7 of 7 items passed, 83 s
+   PASS  routing      6 of 6 items passed, 89 s
+   PASS  rtl          5 of 5 items passed, 140 s
+   PASS  exceptions   3 of 3 items passed, 186 s
+   PASS  clocks       10 of 10 items passed, 186 s
+   PASS  constrained  19 of 19 items passed, 186 s
+   PASS  sdc          20 of 20 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 367 s
+   PASS  bench        12 of 12 items passed, 368 s
+   PASS  power        3 of 3 items passed, 413 s
+   PASS  gatesim      18 of 18 items passed, 424 s
+   OPEN  ir           0 of 2 items passed, 437 s
+   PASS  drc          3 of 3 items passed, 518 s
+   PASS  mutants      2 of 2 items passed, 526 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_tiles=16 bench_batch_cycles=31.9 bench_steps_per_cycle=16 bench_mean_steps_per_cycle=6.3 bench_cycles=1951 synth_cells=12990 die_area_um2=3191.3 core_area_um2=3079.3 cell_area_um2=2086.1 wire_length_um=75581 power_mw=1.5551 period_ns=1.176 setup_slack_ns=0.18931 hold_slack_ns=-0.004071 timed_endpoints=7924 exceptions=2 excepted_endpoints=0
+   SIGNOFF OPEN dmw_tile (not signed off): 25 passed; open: ir, slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 
 What is still open
 ------------------

@@ -109,6 +109,14 @@ clock, behind ``u_collect.u_fifo.g_entry[0].u_entry.g_group[0].u_gate.u_icg_2``,
 whose ``CLK`` pin had no net. Seven split clock-gate copies, all in the
 collector's FIFO and the queue's capture and staging buffers, lost their
 clock connection in the clock tree stage; the placed database has none.
-Their flops are unclocked. The cause has not been found.
-``clock_balance.tcl`` now stops the stage on any clock gate or flop whose
-clock pin has no net (it finds these seven on that database).
+Their flops are unclocked. ``clock_balance.tcl`` now stops the stage on
+any clock gate or flop whose clock pin has no net (it finds these seven on
+that database).
+
+Running ``clock_tree.tcl`` alone on the placed top left every gate
+connected, and the tree builder after it left these seven without a net.
+Each of them had the same origin as another copy on the same tap: the
+copies of interleaved FIFO and capture registers are placed at the centres
+of their flops, which coincide, and the tree builder keeps only one sink
+on a point. ``place_centred`` now gives no two cells one origin, and the
+same two steps then leave no gate without a clock net (commit dd92494).

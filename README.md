@@ -16,12 +16,12 @@ The placed top of run `dmw_top-grt-spine` (commit 6419249): cells of the
 top's own regions in grey, the sixteen tiles as hard blocks, the three
 SRAMs on the west edge.
 
-**Not signed off.** The tile is routed to GDS and has its first full
-sign-off run (run `dmw_tile-route-eco`, flow of commit 017f024): routing,
-DRC and LVS pass with no marker, setup holds +189.3 ps at SS, and 24
-checks pass. It fails two, which stay pending: hold at SS misses by 4.1 ps
-on 16 broadcast inputs, and the static drop is 0.60% against the tile's
-0.5% share.
+**Not signed off.** The tile is routed to GDS and its full sign-off run
+ends SIGNOFF OPEN (run `dmw_tile-route-eco`, flow of commit 017f024, run
+on 8e954ff): routing, DRC and LVS pass with no marker, setup holds
++189.3 ps at SS, and 25 checks pass. Two are pending: hold at SS misses by
+4.1 ps on 16 broadcast inputs, and the static drop is 0.60% against the
+tile's 0.5% share.
 
 The top's spine is now 53.46 um high and takes the area of the bands that
 stood north and south of the array. Global routing of the 10.8 um spine
@@ -32,8 +32,11 @@ and the SRAM clock pins. Its global routing still leaves overflow, and
 the router stalls near 11,000 after 15 rounds, so the top has no detailed
 routing, GDS or sign-off verdict yet. The scan shift simulation of the
 top's clock tree netlist found seven split clock-gate copies with no clock
-net, whose flops are unclocked; the clock stage now stops on that, and its
-cause is still open. The figures below name the run and commit that made
+net, whose flops were unclocked. The tree builder keeps only one of two
+sinks on the same point, and those copies shared their origins with others;
+since commit dd92494 no two clock sinks share an origin, the tree builder
+then leaves every gate connected, and the clock stage stops if any clock
+pin is left without a net. The figures below name the run and commit that made
 them. Figures of this landing come from commits 6006566 and 017f024.
 
 ![Routed dmw_tile: pins on the south edge, two pairs of M5 straps](doc/images/dmw_tile_routed.png)
@@ -111,10 +114,10 @@ Open, each listed in `signoff/pending`:
   so the top has no detailed route, GDS or sign-off run; the grid leaves
   602 of 607 M7 tracks free over each tile (review row R13), not yet shown
   by a clean route;
-- seven split clock-gate copies of the top lost their clock net in the
-  clock tree stage, so their flops were unclocked and nine compute chains
-  failed the scan shift simulation; the stage now stops on it, and the
-  cause is not yet found;
+- the top's clock tree with every gate connected (commit dd92494) has
+  not been through the whole stage, repair and the scan shift simulation
+  yet; the last full tree left seven gate copies unclocked, and nine
+  compute chains failed the scan shift simulation;
 - the top's tree was built against the tile's clock tree views, not the
   routed tile's, so it must be built again;
 - flat timing and skew, the top's IR drop and the scan shift and four-state
