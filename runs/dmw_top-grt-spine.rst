@@ -120,3 +120,29 @@ copies of interleaved FIFO and capture registers are placed at the centres
 of their flops, which coincide, and the tree builder keeps only one sink
 on a point. ``place_centred`` now gives no two cells one origin, and the
 same two steps then leave no gate without a clock net (commit dd92494).
+
+Tree with every gate connected
+------------------------------
+
+The clock tree stage of commit dd92494 ran on the same placement, four
+threads, 13.7 minutes, now against the routed tile's views. No clock pin
+was left without a net, so the new stop in ``clock_balance.tcl`` let the
+stage go on:
+
+.. code-block:: text
+
+   clock balance: SRAM u_heights.u_half1.u_ram -60.3 ps from the top flops, 3 buffers
+   clock slow: top flops 500.3 to 555.2 ps, mean 529.3, spread 54.9
+   clock slow: tile pins 362.6 to 372.8 ps, mean 369.2, tile insertion 162.2, tile flops from 531.4 ps (+2.2 from the top mean)
+   clock slow: SRAM u_heights.u_half1.u_ram/clk at 523.6 ps (-5.7 from the top mean)
+   clock slow: skew over top flops, tile flops and SRAMs 54.9 ps
+   clock fast: skew over top flops, tile flops and SRAMs 44.1 ps
+   [INFO RSZ-0032] Inserted 6045 hold buffers.
+   worst slack max 53.1
+   worst slack min 10.0
+
+Setup is +53.1 ps at SS and hold +10.0 ps at FF after repair, with 6,045
+hold buffers and 75,471 cells. The SRAM clock pins lie -5.7 to +24.8 ps
+from the mean of the top's flops. The scan shift simulation of this
+tree's netlist, with the routed tile's netlist, passes all 45 chains.
+Global routing was not run again on this tree.

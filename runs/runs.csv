@@ -38,3 +38,4 @@ dmw_top-place-spine,bee0bf6,dmw_top,place,139.7,0.0,-10.4,7105,,11381,67675,spin
 dmw_top-grt-spine,6419249,dmw_top,grt,52.7,0.0,10.0,13482,,,75234,tree on the 53.46 um spine after -no_obstruction_aware (first try DPL-0036); 5802 hold buffers; skew 99.1 ps SS with one SRAM 69.3 ps early; global route stopped at round 10 (22106 at round 5 and 13482 at round 10)
 dmw_top-grt-spine-rerun,6006566,dmw_top,grt,52.7,0.0,10.0,11183,,,75234,three-row M5 to M8 stacks and SRAM pads; skew 64.0 ps SS 40.6 ps FF; global route 20497 at round 5 12119 at round 10 11183 at round 15; stopped in round 16; seven split clock-gate copies left with no clock net
 dmw_tile-route-eco,017f024,dmw_tile,route,189.3,0.0,-4.1,0,0,2086,15336,router stopped after pass 32 at 14 markers; clean-up 2 attempts (DRT-1231 once) to 5; ECO took out 48 supply shapes at the first strap pair and reached 0; sign-off 24 passed; hold -4.1 ps SS on 16 inputs and IR 0.60% fail
+dmw_top-cts-origins,dd92494,dmw_top,cts,53.1,0.0,10.0,,,,75471,no two clock sinks on one origin; every clock gate connected; routed tile views; skew 54.9 ps SS 44.1 ps FF; SRAM clocks -5.7 to +24.8 ps; 6045 hold buffers

@@ -26,9 +26,10 @@ tile's 0.5% share.
 The top's spine is now 53.46 um high and takes the area of the bands that
 stood north and south of the array. Global routing of the 10.8 um spine
 had left 497,252 of overflow. On the wide spine the top places with WNS
-+139.7 ps at SS, and after its clock tree setup is +52.7 ps and hold
-+10.0 ps, with a skew of 64.0 ps over the top's flops, the tiles' flops
-and the SRAM clock pins. Its global routing still leaves overflow, and
++139.7 ps at SS, and after its clock tree setup is +53.1 ps and hold
++10.0 ps, with a skew of 54.9 ps over the top's flops, the tiles' flops
+and the SRAM clock pins (run `dmw_top-cts-origins`, commit dd92494, on
+the routed tile's views). Its global routing still leaves overflow, and
 the router stalls near 11,000 after 15 rounds, so the top has no detailed
 routing, GDS or sign-off verdict yet. The scan shift simulation of the
 top's clock tree netlist found seven split clock-gate copies with no clock
@@ -57,11 +58,11 @@ The routed tile of run `dmw_tile-route-eco` (flow of commit 017f024).
 | top size | about 16,000 cells (limit 48,000) | 64,369 synthesized, 67,675 placed | `dmw_top-place-spine`, bee0bf6 |
 | clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +189.3 ps setup at SS on the routed tile, sign-off | `dmw_tile-route-eco`, 017f024 |
 | clock, top | as above | +139.7 ps placed, TNS 0, before repair | `dmw_top-place-spine`, bee0bf6 |
-| clock, top after the tree | met after repair | setup +52.7 ps SS, hold +10.0 ps FF, 5,802 hold buffers | `dmw_top-grt-spine`, 6419249 |
-| hold at FF | met | tile -4.1 ps at SS on 16 broadcast inputs (sign-off, pending), FF met; top +10.0 ps after the tree | `dmw_tile-route-eco`, `dmw_top-grt-spine` |
+| clock, top after the tree | met after repair | setup +53.1 ps SS, hold +10.0 ps FF, 6,045 hold buffers | `dmw_top-cts-origins`, dd92494 |
+| hold at FF | met | tile -4.1 ps at SS on 16 broadcast inputs (sign-off, pending), FF met; top +10.0 ps after the tree | `dmw_tile-route-eco`, `dmw_top-cts-origins` |
 | uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | CI on 6419249 |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
-| skew | 100 ps across top and tiles | 64.0 ps SS and 40.6 ps FF over the top's flops, the tile flops (pin plus the view's insertion) and the SRAM clock pins, on the top's tree after the SRAM pads; not measured flat | top tree of 6006566, recorded in `dmw_top-grt-spine` |
+| skew | 100 ps across top and tiles | 54.9 ps SS and 44.1 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins, which lie -5.7 to +24.8 ps from the flops' mean; not measured flat | `dmw_top-cts-origins`, dd92494 |
 | SLVT share | at most 35% | tile 0.6%; top 7.4% after the tree | floorplan check |
 | utilization | tile 58%, top 52% | tile 59.7% placed, 67.7% routed; top 46.2% placed, under the check's 49% floor, and 50.5% after the tree, which passes | floorplan check, `dmw_top-place-spine`, `dmw_top-grt-spine` |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
@@ -72,7 +73,7 @@ The routed tile of run `dmw_tile-route-eco` (flow of commit 017f024).
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; top not routed | `dmw_tile-route-eco` |
 | tile routing | no marker | none after the clean-up and ECO stages; routing, DRC and LVS pass | `dmw_tile-route-eco`, 017f024 |
 | top routing | no overflow | 20,497 after five rounds of the stage's router and 11,183 after fifteen, stalled and stopped | `dmw_top-grt-spine` and its rerun on 6006566 |
-| scan shift | every chain shifts | tile 2 of 2 on its clock tree netlist; top 36 of 45 on the clock tree netlists, nine compute chains unknown behind unclocked gate copies | `check-scan-shift`, 6006566 |
+| scan shift | every chain shifts | tile 2 of 2 on its routed netlist; top 45 of 45 on its clock tree netlist with the routed tile's (36 of 45 on the tree of 6006566, which left gate copies unclocked) | `check-scan-shift`, dd92494 |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.60% on VDD and 0.61% on VSS (fails); top not run | `dmw_tile-route-eco` |
 | flat timing of stall and broadcast | single cycle, no exception | script written, not run on final databases | |
 | four-state after reset | no control output unknown | passes on the RTL, and on the netlists of both levels' clock tree databases | `check-four-state`, 6006566 |
@@ -114,12 +115,9 @@ Open, each listed in `signoff/pending`:
   so the top has no detailed route, GDS or sign-off run; the grid leaves
   602 of 607 M7 tracks free over each tile (review row R13), not yet shown
   by a clean route;
-- the top's clock tree with every gate connected (commit dd92494) has
-  not been through the whole stage, repair and the scan shift simulation
-  yet; the last full tree left seven gate copies unclocked, and nine
-  compute chains failed the scan shift simulation;
-- the top's tree was built against the tile's clock tree views, not the
-  routed tile's, so it must be built again;
+- the top's tree with every gate connected (run `dmw_top-cts-origins`)
+  has not been through global routing; its scan shift simulation, with the
+  routed tile's netlist, passes all 45 chains
 - flat timing and skew, the top's IR drop and the scan shift and four-state
   runs on final netlists;
 - RTL freeze, which waits for the top's routing.
