@@ -38,7 +38,7 @@ sinks on the same point, and those copies shared their origins with others;
 since commit dd92494 no two clock sinks share an origin, the tree builder
 then leaves every gate connected, and the clock stage stops if any clock
 pin is left without a net. The figures below name the run and commit that made
-them. Figures of this landing come from commits 6006566 and 017f024.
+them. Figures of this landing come from commits 6006566, 017f024 and dd92494.
 
 ![Routed dmw_tile: pins on the south edge, two pairs of M5 straps](doc/images/dmw_tile_routed.png)
 
@@ -76,7 +76,7 @@ The routed tile of run `dmw_tile-route-eco` (flow of commit 017f024).
 | scan shift | every chain shifts | tile 2 of 2 on its routed netlist; top 45 of 45 on its clock tree netlist with the routed tile's (36 of 45 on the tree of 6006566, which left gate copies unclocked) | `check-scan-shift`, dd92494 |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.60% on VDD and 0.61% on VSS (fails); top not run | `dmw_tile-route-eco` |
 | flat timing of stall and broadcast | single cycle, no exception | script written, not run on final databases | |
-| four-state after reset | no control output unknown | passes on the RTL, and on the netlists of both levels' clock tree databases | `check-four-state`, 6006566 |
+| four-state after reset | no control output unknown | passes on the RTL, and on the top's clock tree netlist with the routed tile's netlist | `check-four-state`, dd92494 |
 
 ## Closed and open
 
@@ -131,7 +131,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (28 minutes from a clean clone of 7e810f0 on this machine, 6 steps passed): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs (20 minutes from a clean clone of 8e954ff on this machine with an empty HOME, 6 steps passed; later commits change only the top's clock stage script, run records and documents, which CI does not run): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its nine runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
