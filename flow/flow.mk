@@ -26,7 +26,8 @@ TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/dmw_tile.sdc flow/scripts/rtl_files
 TILE_FLOORPLAN_INPUTS := flow/tile/pdn.tcl flow/tile/pins.tcl flow/scripts/scan_swap.tcl
 TILE_PLACE_INPUTS := flow/tile/place.tcl flow/scripts/scan_stitch.tcl
 TILE_CTS_INPUTS := constraints/dmw_tile.sdc flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
-TILE_ROUTE_INPUTS := constraints/dmw_tile.sdc flow/tile/global_route.tcl flow/tile/route_cleanup.tcl flow/tile/route_eco.tcl
+TILE_ROUTE_INPUTS := constraints/dmw_tile.sdc flow/tile/global_route.tcl flow/tile/route_cleanup.tcl flow/tile/route_eco.tcl \
+	flow/tile/signoff_eco.tcl
 TILE_FINAL_INPUTS := flow/tile/final_figures.tcl
 TILE_VIEWS := $(TILE_WORK)/views
 
@@ -86,7 +87,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_INPUTS)/cts.sha256
 # Markers that the detailed router leaves are cleared by rerouting their
 # nets on the routed database, before the fill cells go in. What the
 # clean-up leaves is routed again with the supply stacks beside it taken
-# out.
+# out. The sign-off ECO then joins the rails to the ring, routes again
+# what meets the new stacks, and slows the input buffers for hold.
 TILE_ROUTE_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_drc.rpt
 TILE_CLEANUP_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_cleanup_drc.rpt
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha256
@@ -102,6 +104,11 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha2
 	    $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/route_eco.tcl \
 	      RUN_LOG_NAME_STEM=5_2_eco; \
 	  fi; \
+	fi
+	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/signoff_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_signoff_eco
+	if grep -q "violation type" $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_signoff_eco_drc.rpt; then \
+	  echo "tile route: the sign-off ECO left markers"; exit 1; \
 	fi
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
