@@ -39,3 +39,5 @@ dmw_top-grt-spine,6419249,dmw_top,grt,52.7,0.0,10.0,13482,,,75234,tree on the 53
 dmw_top-grt-spine-rerun,6006566,dmw_top,grt,52.7,0.0,10.0,11183,,,75234,three-row M5 to M8 stacks and SRAM pads; skew 64.0 ps SS 40.6 ps FF; global route 20497 at round 5 12119 at round 10 11183 at round 15; stopped in round 16; seven split clock-gate copies left with no clock net
 dmw_tile-route-eco,017f024,dmw_tile,route,189.3,0.0,-4.1,0,0,2086,15336,router stopped after pass 32 at 14 markers; clean-up 2 attempts (DRT-1231 once) to 5; ECO took out 48 supply shapes at the first strap pair and reached 0; sign-off 24 passed; hold -4.1 ps SS on 16 inputs and IR 0.60% fail
 dmw_top-cts-origins,dd92494,dmw_top,cts,53.1,0.0,10.0,,,,75471,no two clock sinks on one origin; every clock gate connected; routed tile views; skew 54.9 ps SS 44.1 ps FF; SRAM clocks -5.7 to +24.8 ps; 6045 hold buffers
+dmw_tile-rebuild-rails,,dmw_tile,route,,,,13,6109,,15443,rails run to the ring in the grid and 5 ps port hold margin; 493 port hold buffers (was 386); global route left 13 gcells over; 6109 markers after nine passes (was 461); stopped and both changes taken back
+dmw_tile-signoff-eco,bc860f2,dmw_tile,final,164.0,0.0,2.9,0,0,2086,15336,sign-off ECO on the routed tile: rails joined to the ring at 602 crossings and 776 input buffers to RVT; router 103 markers to 0; static drop 0.41% (was 0.60%); SIGNOFF PASS with 26 checks

@@ -9,10 +9,10 @@ dmw_tile,core_area_um2,3079.3
 dmw_tile,die_area_um2,3191.27
 dmw_tile,excepted_endpoints,0
 dmw_tile,exceptions,2
-dmw_tile,hold_slack_ns,-0.004071
+dmw_tile,hold_slack_ns,0.002881
 dmw_tile,period_ns,1.176
-dmw_tile,power_mw,1.55514
-dmw_tile,setup_slack_ns,0.189311
+dmw_tile,power_mw,1.55261
+dmw_tile,setup_slack_ns,0.163967
 dmw_tile,synth_cells,12990
 dmw_tile,timed_endpoints,7924
-dmw_tile,wire_length_um,75581.5
+dmw_tile,wire_length_um,75584.7
