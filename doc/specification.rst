@@ -446,11 +446,14 @@ every second track of M3 and M5, which needs at least 36.5 um of edge, and
 ``clk`` is on M5 at the middle of that edge. The height gives 58% utilization
 to the synthesized cells after the scan swap. The tile's grid has M1 and M2
 rails and pairs of M5 straps 12.96 um apart, which the top's via stacks land
-on.
+on, inside a ring on M4 and M5. The rails are joined to the ring's M5
+sides on the routed tile by its sign-off ECO, so that the east and west
+edges are fed from the ring as well as from the straps.
 
 The top is 426.384 x 218.16 um (1.95:1, 93,020 um2). The SRAM column sets
-the height: 84 + 84 + 46.8 um of macros on the west edge, mirrored so that
-their pins face east. The two rows of tiles take 164.16 um of it, each
+the height: 84 + 46.8 + 84 um of macros on the west edge, mirrored so that
+their pins face east, with the queue between the two height halves beside
+the spine. The two rows of tiles take 164.16 um of it, each
 row keeps one row of sites (0.27 um) from the die edge, and the spine takes
 the remaining 53.46 um. From west to east come the column (33.25 um),
 its halo (2.16 um), a front band of 21.6 um, and nine tiles at a pitch of
@@ -470,6 +473,14 @@ the drops of a tile's 856 pins as well as the wires that cross to the
 other row, so the buses must run in the spine itself. The wider spine
 takes the area of the two bands, so the regions keep their size.
 
+Each broadcast and dispatch bit runs as one chain of repeaters along the
+spine, one repeater for each column of tiles, placed in the spine over
+that column, with both tiles of the column hung on it. A Steiner tree of the whole net runs one
+trunk along each row's pin edge, which is shorter than one trunk with a
+27 um drop to every tile, and so takes two of the spine's horizontal
+tracks for each bit. With the chains, 770 bus wires cross the spine at
+any point instead of 1,540.
+
 The top's cells are placed only in its regions, which are the rows that
 remain after the floorplan cuts them to the regions' boxes. The front band
 was sized from the first placed top so that the regions come to 52%.
@@ -486,6 +497,17 @@ total           24,619     blocked remainder 208 um2, 0.22% of the die
 Tile utilization is the tile's placed standard-cell area over its core. Top
 utilization is the top's placed standard-cell area, repair and clock buffers
 included, over its regions. The floorplan check measures both.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit bee0bf6, and with it the outline: the die
+is 426.384 um wide and 218.16 um high (93,020 um2, 1.95:1). The height is
+set by the SRAM column and the width by nine tiles at their pitch, the
+front band and the column. The top's regions then come to 24,619 um2,
+which the placed top fills to 48.6% and the routed top to about 52%.
+A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Clocks and scan
 ---------------

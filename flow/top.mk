@@ -34,7 +34,8 @@ TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc $(TILE_VIEWS)/dmw_tile.lef
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/tile_stacks.tcl \
 	flow/top/tile_tracks.tcl flow/top/pins.tcl flow/scripts/scan_swap.tcl
-TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/place.tcl
+TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/bus_repeaters.tcl \
+	flow/top/bus_columns.tcl flow/top/place.tcl
 TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
 	flow/top/clock_figures.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
@@ -127,8 +128,21 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_INPUTS)/cts.sha256
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_INPUTS)/route.sha256
 	$(TOP_FLOW) do-5_1_grt
 
+# Markers that the detailed router leaves are cleared by rerouting their
+# nets on the routed database with the tile's clean-up script, which reads
+# only the flow's own files.
+TOP_ROUTE_REPORT := $(TOP_WORK)/reports/asap7/dmw_top/base/5_route_drc.rpt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) do-5_2_route
+	rm -f $(TOP_RESULTS)/5_2_cleanup_nets.txt
+	if grep -q "violation type" $(TOP_ROUTE_REPORT); then \
+	  for attempt in 1 2 3 4 5 6; do \
+	    $(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=16 run RUN_SCRIPT=$(CURDIR)/flow/tile/route_cleanup.tcl \
+	      RUN_LOG_NAME_STEM=5_2_cleanup && break; \
+	    test $$attempt -lt 6 || exit 1; \
+	  done; \
+	fi
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report writes 6_final.odb and the DEF that the GDS is streamed
 # from. The tile's own GDS must be there, from the tile flow.

@@ -41,3 +41,7 @@ dmw_tile-route-eco,017f024,dmw_tile,route,189.3,0.0,-4.1,0,0,2086,15336,router s
 dmw_top-cts-origins,dd92494,dmw_top,cts,53.1,0.0,10.0,,,,75471,no two clock sinks on one origin; every clock gate connected; routed tile views; skew 54.9 ps SS 44.1 ps FF; SRAM clocks -5.7 to +24.8 ps; 6045 hold buffers
 dmw_tile-rebuild-rails,,dmw_tile,route,,,,13,6109,,15443,rails run to the ring in the grid and 5 ps port hold margin; 493 port hold buffers (was 386); global route left 13 gcells over; 6109 markers after nine passes (was 461); stopped and both changes taken back
 dmw_tile-signoff-eco,bc860f2,dmw_tile,final,164.0,0.0,2.9,0,0,2086,15336,sign-off ECO on the routed tile: rails joined to the ring at 602 crossings and 776 input buffers to RVT; router 103 markers to 0; static drop 0.41% (was 0.60%); SIGNOFF PASS with 26 checks
+dmw_top-grt-bus,,dmw_top,grt,8.9,0.0,10.0,62,,,79859,bus bits chained one repeater a column and queue SRAM beside the spine; probe 185 (was 7105); global route 742 round 5 to 47 round 25 and 62 at the end; all 32 gcells at the spine's south-west corner; database lost in the flow's last incremental route (GRT-0116)
+dmw_top-place-density60,,dmw_top,place,,,,,,,,placement density 0.60; global placement diverged (GPL-0305) at 0.998 overflow
+dmw_top-grt-junction,,dmw_top,grt,2.9,0.0,10.0,192,,,79742,10.8 um square of the spine's south-west corner kept free of cells; global route 1156 round 5 461 round 10 192 round 15; stopped
+dmw_top-place-strips,,dmw_top,place,136.0,0.0,-10.1,1052,,,72372,each column's repeaters fixed in a 16-row strip at the spine's middle; five-round probe 1052 upright around the strips (was 185); stopped after the tree

@@ -1,8 +1,9 @@
 # Bump feed points for IR analysis
 
-# Usage: ODB=<top database> openroad -exit -no_init bump_points.tcl
-# Prints the [power] sources of the top's sign-off configuration. Each rail
-# has bumps 50 um apart in both directions, the ground bumps offset by half a
+# Usage: ODB=<top database> [BUMP_FILE=<file>] openroad -exit -no_init bump_points.tcl
+# Prints the [power] sources of the top's sign-off configuration, or
+# writes them to BUMP_FILE. Each rail has bumps 50 um apart in both
+# directions, the ground bumps offset by half a
 # pitch from the supply bumps. A bump feeds every M9 strap of its rail that
 # passes under its 16 um pad, at the pad's centre line and at its edges.
 read_db $::env(ODB)
@@ -62,4 +63,12 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   puts stderr "bump points: $net $bumps bumps, [llength $points] feed points"
   lappend lines "sources.$net = \[[join $points {, }]\]"
 }
-puts [join $lines "\n"]
+# Write the table to a file when one is named
+# Long lines printed through the tool's log can lose characters.
+if {[info exists ::env(BUMP_FILE)]} {
+  set stream [open $::env(BUMP_FILE) w]
+  puts $stream [join $lines "\n"]
+  close $stream
+} else {
+  puts [join $lines "\n"]
+}

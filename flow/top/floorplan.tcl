@@ -78,10 +78,14 @@ foreach tile $tiles {
 
 # Place the SRAMs
 # They stand in a column on the west edge, mirrored so that their pins face
-# east, from the second height half at the north edge down to the queue at
-# the south edge. Origins stay on the 48 nm grid of the pins' M4 tracks.
+# east, with the queue between the two height halves, beside the spine.
+# The queue's reads and writes, 512 bits from and to the spine, then
+# run straight in. With the queue at the south edge they had crossed the
+# front band upright beside the first height half and overfilled it
+# (run dmw_top-grt-spine). Origins stay on the 48 nm grid of the pins' M4
+# tracks.
 set halo $::env(TOP_SRAM_HALO)
-set rams [concat [lreverse $height_rams] $queue_rams]
+set rams [list [lindex $height_rams 1] [lindex $queue_rams 0] [lindex $height_rams 0]]
 set column_height 0.0
 foreach ram $rams {
   set column_height [expr {$column_height + [ord::dbu_to_microns [[$ram getMaster] getHeight]]}]

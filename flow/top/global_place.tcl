@@ -8,3 +8,6 @@
 set_dont_touch [get_nets scan_en]
 set_case_analysis 0 [get_ports scan_en]
 puts "global place: scan_en left to the repair after placement"
+
+# Chain the spine buses ahead of the placer's timing repair
+source [file join [file dirname [info script]] bus_repeaters.tcl]

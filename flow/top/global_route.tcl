@@ -15,3 +15,18 @@ puts "global route: layers derated by 15% on M2, 10% on M3 to M5, none on M6 and
 # Clear the congestion report of an earlier run
 # route_report.tcl stops the flow on the gcells that it lists.
 file delete -force $::global_route_congestion_report
+
+# Keep the database when the router ends with overflow
+# The flow's last incremental route, after power recovery, runs without
+# -allow_congestion and stops the stage on overflow before the database
+# is written. It gets the flag, so that route_report.tcl saves the failed
+# database and reports where the overflow lies.
+if {[info commands ::global_route_flow] eq ""} {
+  rename ::global_route ::global_route_flow
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::global_route_flow {*}$args
+  }
+}

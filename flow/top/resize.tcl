@@ -3,3 +3,6 @@
 # Release scan_en for buffering
 unset_dont_touch [get_nets scan_en]
 puts "resize: scan_en released for buffering"
+
+# Bring the bus repeaters back over their columns
+source [file join [file dirname [info script]] bus_columns.tcl]
