@@ -110,6 +110,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
+# Detailed routing stops after 32 passes, and the clean-up stage routes
+# the nets of any markers left again.
+export DETAILED_ROUTE_END_ITERATION = 32
+
 # Finishing
 # M8 and M9 get the extraction rules' resistance before the final report,
 # whose drop analysis stops without it (PSM-0021). The tile's GDS comes

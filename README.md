@@ -12,37 +12,40 @@ SRAM macros, using OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed dmw_top: SRAM column on the west edge, the front band beside it, nine and seven tiles on either side of the 53.46 um spine, the keep-out in the north-east corner](doc/images/dmw_top_placed.png)
 
-The placed top of run `dmw_top-grt-spine` (commit 6419249): cells of the
-top's own regions in grey, the sixteen tiles as hard blocks, the three
-SRAMs on the west edge.
+The placed top of run `dmw_top-grt-columns` (commit 1cda44b): cells of
+the top's own regions in grey, the sixteen tiles as hard blocks, the
+three SRAMs on the west edge with the queue between the height halves.
 
-**Not signed off.** The tile is routed to GDS and its full sign-off run
-ends SIGNOFF OPEN (run `dmw_tile-route-eco`, flow of commit 017f024, run
-on 8e954ff): routing, DRC and LVS pass with no marker, setup holds
-+189.3 ps at SS, and 25 checks pass. Two are pending: hold at SS misses by
-4.1 ps on 16 broadcast inputs, and the static drop is 0.60% against the
-tile's 0.5% share.
+**Not signed off.** The tile is signed off: its full sign-off run ends
+SIGNOFF PASS with 26 checks (run `dmw_tile-signoff-eco`, flow of commit
+bc860f2), with setup +164.0 ps and hold +2.9 ps at SS and a static drop
+of 0.41%. The top is not yet signed off.
 
-The top's spine is now 53.46 um high and takes the area of the bands that
-stood north and south of the array. Global routing of the 10.8 um spine
-had left 497,252 of overflow. On the wide spine the top places with WNS
-+139.7 ps at SS, and after its clock tree setup is +53.1 ps and hold
-+10.0 ps, with a skew of 54.9 ps over the top's flops, the tiles' flops
-and the SRAM clock pins (run `dmw_top-cts-origins`, commit dd92494, on
-the routed tile's views). Its global routing still leaves overflow, and
-the router stalls near 11,000 after 15 rounds, so the top has no detailed
-routing, GDS or sign-off verdict yet. The scan shift simulation of the
-top's clock tree netlist found seven split clock-gate copies with no clock
-net, whose flops were unclocked. The tree builder keeps only one of two
-sinks on the same point, and those copies shared their origins with others;
-since commit dd92494 no two clock sinks share an origin, the tree builder
-then leaves every gate connected, and the clock stage stops if any clock
-pin is left without a net. The figures below name the run and commit that made
-them. Figures of this landing come from commits 6006566, 017f024 and dd92494.
+The tile's first sign-off run (run `dmw_tile-route-eco`) had missed on
+its drop (0.60% at the east and west edges, where the rails stopped short
+of the ring) and on hold at 16 broadcast inputs (-4.1 ps). A sign-off
+ECO stage on the routed tile now joins the rails to the ring with the
+grid's own stacks and swaps the input buffers to RVT, which has the same
+layout.
 
-![Routed dmw_tile: pins on the south edge, two pairs of M5 straps](doc/images/dmw_tile_routed.png)
+The top's buses now run once along the spine. Each broadcast and dispatch
+bit had run twice, along both rows' pin edges, and taken half the spine's
+horizontal tracks. It is now a chain of one repeater a column, and the
+queue SRAM stands beside the spine. Five rounds of global routing on the
+placed top fell from 7,105 to about 200 of overflow, and the stage's
+router reaches 62 after 30 rounds, all of it in the spine's south-west
+corner (run `dmw_top-grt-bus`). Four attempts at that corner are listed
+in the run record. After the tree the top meets setup at SS by +6.9 ps
+and hold at FF by +10.0 ps, but on its global routes the clock wires,
+balanced with M5's resistance, land on M4 to M7 and around the corner,
+and setup falls to -329.0 ps. The top is in detailed routing from that
+global route, so it has no GDS or sign-off verdict yet. The figures below
+name the run and commit that made them; this landing's top figures come
+from commit 1cda44b.
 
-The routed tile of run `dmw_tile-route-eco` (flow of commit 017f024).
+![Routed dmw_tile: pins on the south edge, two pairs of M5 straps, rails joined to the ring](doc/images/dmw_tile_routed.png)
+
+The routed tile of run `dmw_tile-signoff-eco` (flow of commit bc860f2).
 
 ## Targets and results
 
@@ -55,26 +58,26 @@ The routed tile of run `dmw_tile-route-eco` (flow of commit 017f024).
 | coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, CI on 6419249 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20; tile draw passes | `signoff run --only mutants`, CI on 6419249 |
 | tile size | about 24,000 cells | 12,990 synthesized | `dmw_tile-place`, 8ae03b4 |
-| top size | about 16,000 cells (limit 48,000) | 64,369 synthesized, 67,675 placed | `dmw_top-place-spine`, bee0bf6 |
-| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +189.3 ps setup at SS on the routed tile, sign-off | `dmw_tile-route-eco`, 017f024 |
-| clock, top | as above | +139.7 ps placed, TNS 0, before repair | `dmw_top-place-spine`, bee0bf6 |
-| clock, top after the tree | met after repair | setup +53.1 ps SS, hold +10.0 ps FF, 6,045 hold buffers | `dmw_top-cts-origins`, dd92494 |
-| hold at FF | met | tile -4.1 ps at SS on 16 broadcast inputs (sign-off, pending), FF met; top +10.0 ps after the tree | `dmw_tile-route-eco`, `dmw_top-cts-origins` |
+| top size | about 16,000 cells (limit 48,000) | 64,369 synthesized, 72,289 placed with 6,930 bus repeaters, 79,796 after the tree | `dmw_top-grt-columns`, 1cda44b |
+| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +164.0 ps setup at SS on the routed tile, sign-off | `dmw_tile-signoff-eco`, bc860f2 |
+| clock, top | as above | +1.9 ps placed, TNS 0, before repair; -329.0 ps on the global routes | `dmw_top-grt-columns`, 1cda44b |
+| clock, top after the tree | met after repair | setup +6.9 ps SS, hold +10.0 ps FF, 5,919 hold buffers | `dmw_top-grt-columns`, 1cda44b |
+| hold at FF | met | tile +2.9 ps, its worst over SS and FF (sign-off); top +10.0 ps after the tree, -33.6 ps on the global routes | `dmw_tile-signoff-eco`, `dmw_top-grt-columns` |
 | uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | CI on 6419249 |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
-| skew | 100 ps across top and tiles | 54.9 ps SS and 44.1 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins, which lie -5.7 to +24.8 ps from the flops' mean; not measured flat | `dmw_top-cts-origins`, dd92494 |
-| SLVT share | at most 35% | tile 0.6%; top 7.4% after the tree | floorplan check |
-| utilization | tile 58%, top 52% | tile 59.7% placed, 67.7% routed; top 46.2% placed, under the check's 49% floor, and 50.5% after the tree, which passes | floorplan check, `dmw_top-place-spine`, `dmw_top-grt-spine` |
+| skew | 100 ps across top and tiles | after the tree 56.4 ps SS and 39.5 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins, which lie -2.8 to +29.0 ps from the flops' mean; 111.6 ps SS on the global routes; not measured flat | `dmw_top-grt-columns`, 1cda44b |
+| SLVT share | at most 35% | tile 0.6%; top 7.0% after the tree | floorplan check, `dmw_top-grt-columns` |
+| utilization | tile 58%, top 52% | tile 59.7% placed, 67.7% routed; top 48.4% placed, under the check's 49% floor, and 52.8% after the tree, which passes | floorplan check, `dmw_top-grt-columns` |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
-| outline | about 2:1 | 426.384 x 218.16 um, 1.95:1 | `dmw_top-place-spine` |
+| outline | about 2:1 | 426.384 x 218.16 um, 93,020 um2, 1.95:1, fixed at RTL freeze | floorplan |
 | keep-out | 80 x 80 um, north-east | clear, blocked, M1 to M4 obstructed | floorplan check |
 | pin sides | west, east, south | as planned | floorplan check |
-| scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,285 and a ring chain of 343 | floorplan check, `dmw_top-place-spine` |
+| scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,285 and a ring chain of 343 | floorplan check, `dmw_top-grt-columns` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; top not routed | `dmw_tile-route-eco` |
-| tile routing | no marker | none after the clean-up and ECO stages; routing, DRC and LVS pass | `dmw_tile-route-eco`, 017f024 |
-| top routing | no overflow | 20,497 after five rounds of the stage's router and 11,183 after fifteen, stalled and stopped | `dmw_top-grt-spine` and its rerun on 6006566 |
-| scan shift | every chain shifts | tile 2 of 2 on its routed netlist; top 45 of 45 on its clock tree netlist with the routed tile's (36 of 45 on the tree of 6006566, which left gate copies unclocked) | `check-scan-shift`, dd92494 |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.60% on VDD and 0.61% on VSS (fails); top not run | `dmw_tile-route-eco` |
+| tile routing | no marker | none after the clean-up, ECO and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-eco`, bc860f2 |
+| top routing | no overflow | missed by five attempts: best 62 after 30 rounds, last 76, all at the spine's south-west corner (was about 11,000 before the bus chains) | `dmw_top-grt-bus`, `dmw_top-grt-columns` |
+| scan shift | every chain shifts | tile 2 of 2 on its final netlist after the sign-off ECO; top 45 of 45 on its clock tree netlist of dd92494 with the routed tile's | `check-scan-shift`, bc860f2 and dd92494 |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.41% (sign-off); top not run, its bump feed points are in its configuration | `dmw_tile-signoff-eco` |
 | flat timing of stall and broadcast | single cycle, no exception | script written, not run on final databases | |
 | four-state after reset | no control output unknown | passes on the RTL, and on the top's clock tree netlist with the routed tile's netlist | `check-four-state`, dd92494 |
 
@@ -87,40 +90,44 @@ Closed:
 - the RTL of every unit at full size, with clock gates, synchronizers and the
   SRAM wrappers, and the scan ports for chains of at most 1,286 flops; every
   scan output is ANDed with `scan_en`, so none is unknown after reset;
+- RTL freeze, as of commit bee0bf6, with the outline fixed at 426.384 x
+  218.16 um (specification, section RTL freeze);
 - the bench: nine runs from the specification, each reset alone in
   mid-traffic with an access in the first cycle after it, long result stalls,
   ring traffic, height rewrites, 64 distinct sub-triangles and the sustained
-  workload;
+  workload; coverage and mutants run in CI;
 - constraints by mode for both levels, the tile's and the top's flow through
   placement, scan swap and stitching, the floorplan check and CI;
-- the top's placed timing: +139.7 ps at SS before repair on the 53.46 um
-  spine, once the queue chooses its reads from its own registers (run
-  `dmw_top-place-spine`);
-- the tile's routing: no marker after the router's 32 passes, the clean-up
-  stage and the ECO stage that takes out the supply stacks beside the last
-  markers (run `dmw_tile-route-eco`);
+- the tile: routed to GDS and signed off, SIGNOFF PASS with 26 checks
+  (run `dmw_tile-signoff-eco`), and its scan shift simulation passes on
+  the final netlist (2 chains of 962);
+- the top's buses: each broadcast and dispatch bit is one chain of
+  repeaters, one a column, so 770 bus wires cross any point of the spine
+  instead of 1,540 (run `dmw_top-grt-bus`);
+- the top's tree after repair: setup +6.9 ps at SS, hold +10.0 ps at FF,
+  skew 56.4 ps, utilization 52.8% (run `dmw_top-grt-columns`);
 - the own checks (flat timing, clock skew, scan shift, four-state run), each
   with a self-test that fails on a damaged input; the four-state run of the
   RTL and its self-test run in CI.
 
 Open, each listed in `signoff/pending`:
 
-- the tile's sign-off: hold at SS misses by 4.1 ps on 16 broadcast inputs,
-  and the drop is 0.60% against its 0.5% share (run `dmw_tile-route-eco`);
+- the top's global routing without overflow (review row R13): missed by
+  five attempts, best 62, all in the spine's south-west corner, where the
+  first tile leaves only M6 for wires running east (run `dmw_top-grt-bus`);
+  the top is in detailed routing from the last global route (76), against
+  the flow's rule, so that the misses of a routed top become known;
+- the top's timing on its routes: -329.0 ps setup at SS and -33.6 ps hold
+  on the global routes, because the tree was balanced with M5's resistance
+  and its wires were routed on M4 to M7 and around the corner (tile clock
+  pins spread 82.2 ps); the tree needs its wires held to upper layers, or
+  balancing on the global routes;
 - the top's size: set-up needs eight multipliers at one ray every two
   cycles, so the top is four times its estimate and above the size limit;
-- the top's routing: the stage's global router stalls at about 11,000 of
-  overflow (round 15), in the spine, over the lower row beside it and in
-  the front band beside the first height SRAM (run `dmw_top-grt-spine`),
-  so the top has no detailed route, GDS or sign-off run; the grid leaves
-  602 of 607 M7 tracks free over each tile (review row R13), not yet shown
-  by a clean route;
-- the top's tree with every gate connected (run `dmw_top-cts-origins`)
-  has not been through global routing; its scan shift simulation, with the
-  routed tile's netlist, passes all 45 chains
-- flat timing and skew, the top's IR drop and the scan shift and four-state
-  runs on final netlists;
-- RTL freeze, which waits for the top's routing.
+- the top's GDS and sign-off run, and on its final netlists the flat
+  timing and skew, the IR drop with the bump feed points, and the scan
+  shift and four-state runs;
+- `make signoff` has not been run through from a clean checkout.
 
 ## Using the repository
 
