@@ -138,7 +138,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (20 minutes from a clean clone of 8e954ff on this machine with an empty HOME, 6 steps passed; later commits change only the top's clock stage script, run records and documents, which CI does not run): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs (20 minutes from a clean clone of 8e954ff on this machine with an empty HOME; a clean clone of 3f659c8 passed all 6 steps too, in 28.7 minutes with 3 threads beside a 12-thread routing run): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its nine runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
