@@ -140,9 +140,11 @@ Timing on the global routes is far from the tree's estimate:
    clock slow: skew over top flops, tile flops and SRAMs 111.6 ps
 
 The tree was balanced with M5's resistance for every clock wire, while
-the router puts clock nets anywhere from M4 to M7 and around the
-congested corner, so the spread of the tile pins grew from 9.7 ps to
-82.2 ps. This is not repaired here.
+the router puts clock nets anywhere from M4 to M7 (the platform's clock
+layers) and around the congested corner, so the spread of the tile pins
+grew from 9.7 ps to 82.2 ps. The guides of one net of the tile branch
+(``clknet_pad_tiles_1_010971``) run 284 um, 65 um of it on M4, where the
+branch's symmetric design wants equal lengths. This is not repaired here.
 
 Decision
 --------
