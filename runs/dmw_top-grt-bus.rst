@@ -155,3 +155,23 @@ with that figure and its cause, the south-west corner of the spine. The
 top goes on from the fifth run's global route into detailed routing, so
 that the remaining misses of a routed top are known, against the rule
 that detailed routing starts only from a global route without overflow.
+
+Detailed routing
+----------------
+
+The router ran from the fifth run's global route with 12 threads and
+32 passes at most:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 139330.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 96301.
+   [INFO DRT-0267] cpu time = 04:13:07, elapsed time = 00:22:53, memory = 16344.98 (MB), peak = 18658.23 (MB)
+
+At about 23 minutes a pass it would have needed more than ten hours, so
+it was stopped in its third pass. No DRC report was written, so where the
+markers lie was not read. The top has no routed database, GDS or
+sign-off run from this session. The next run routes the clock nets on
+the upper layers and settles the spine's south-west corner before it
+starts detailed routing again.

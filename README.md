@@ -38,8 +38,9 @@ corner (run `dmw_top-grt-bus`). Four attempts at that corner are listed
 in the run record. After the tree the top meets setup at SS by +6.9 ps
 and hold at FF by +10.0 ps, but on its global routes the clock wires,
 balanced with M5's resistance, land on M4 to M7 and around the corner,
-and setup falls to -329.0 ps. The top is in detailed routing from that
-global route, so it has no GDS or sign-off verdict yet. The figures below
+and setup falls to -329.0 ps. Detailed routing from that global route
+left 96,301 markers after two passes at about 23 minutes a pass and was
+stopped, so the top has no routed database, GDS or sign-off verdict yet. The figures below
 name the run and commit that made them; this landing's top figures come
 from commit 1cda44b.
 
@@ -115,8 +116,9 @@ Open, each listed in `signoff/pending`:
 - the top's global routing without overflow (review row R13): missed by
   five attempts, best 62, all in the spine's south-west corner, where the
   first tile leaves only M6 for wires running east (run `dmw_top-grt-bus`);
-  the top is in detailed routing from the last global route (76), against
-  the flow's rule, so that the misses of a routed top become known;
+  detailed routing from the last global route (76), started against the
+  flow's rule so that the misses of a routed top would become known, left
+  96,301 markers after two passes and was stopped;
 - the top's timing on its routes: -329.0 ps setup at SS and -33.6 ps hold
   on the global routes, because the tree was balanced with M5's resistance
   and its wires were routed on M4 to M7 and around the corner (tile clock
