@@ -505,7 +505,8 @@ The RTL is frozen as of commit bee0bf6, and with it the outline: the die
 is 426.384 um wide and 218.16 um high (93,020 um2, 1.95:1). The height is
 set by the SRAM column and the width by nine tiles at their pitch, the
 front band and the column. The top's regions then come to 24,619 um2,
-which the placed top fills to 48.6% and the routed top to about 52%.
+which the placed top fills to 48.4% and the top after its clock tree and
+repair to 52.8%.
 A later RTL change needs a reason from a report, a review or a failing
 test.
 
