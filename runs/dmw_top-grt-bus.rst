@@ -175,3 +175,26 @@ markers lie was not read. The top has no routed database, GDS or
 sign-off run from this session. The next run routes the clock nets on
 the upper layers and settles the spine's south-west corner before it
 starts detailed routing again.
+
+Clock layers on the global routes
+---------------------------------
+
+One more global route of the fifth run's tree held the clock nets to M5
+to M7 (``set_routing_layers -clock M5-M7`` after the stage's own hook,
+eight threads; not part of the flow). It came out worse on every count,
+so the flow keeps the platform's M4 to M7:
+
+================================ ============== ==============
+figure                           M4 to M7       M5 to M7
+================================ ============== ==============
+overflow at the end              76             103
+setup at SS, global routes       -329.0 ps      -419.9 ps
+TNS at SS                        -17.1 ns       -38.9 ns
+hold, global routes              -33.6 ps       -72.7 ps
+spread of the top's flops, SS    102.4 ps       142.6 ps
+skew with tiles and SRAMs, SS    111.6 ps       153.3 ps
+================================ ============== ==============
+
+Every leaf of the tree then climbs from M1 to M5 at each flop, which adds
+vias and length. The tree needs to be balanced on the wires that it will
+have, rather than held to the layers that its estimate assumed.

@@ -47,3 +47,4 @@ dmw_top-grt-junction,,dmw_top,grt,2.9,0.0,10.0,192,,,79742,10.8 um square of the
 dmw_top-place-strips,,dmw_top,place,136.0,0.0,-10.1,1052,,,72372,each column's repeaters fixed in a 16-row strip at the spine's middle; five-round probe 1052 upright around the strips (was 185); stopped after the tree
 dmw_top-grt-columns,1cda44b,dmw_top,grt,-329.0,-17103.3,-33.6,76,,,79796,repeaters brought over their columns after global placement (3263 of 6930 moved); placed WNS +1.9 and 48.4%; probe 201; after the tree setup +6.9 hold +10.0 with 5919 hold buffers and skew 56.4 ps SS; global route 844 118 106 83 and 76 at the end all at the spine's south-west corner; slack from global-route parasitics with clock wires on M4 to M7 (tile clock pins spread 82.2 ps); detailed routing started from it
 dmw_top-drt-columns,3f659c8,dmw_top,route,,,,76,96301,,79796,detailed routing from the global route of dmw_top-grt-columns with 12 threads; 139330 markers after the first pass and 96301 after the second at about 23 minutes a pass; stopped in the third pass
+dmw_top-grt-clock-layers,3f659c8,dmw_top,grt,-419.9,-38940.5,-72.7,103,,,79796,experiment on the tree of dmw_top-grt-columns with clock nets held to M5 to M7 at global routing; worse than M4 to M7 on overflow timing and skew (153.3 ps SS); not taken into the flow
