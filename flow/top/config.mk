@@ -69,7 +69,13 @@ export MAX_ROUTING_LAYER = M7
 # The regions are sized for 52% of placed cells, and the placer's
 # routability mode inflated cells beyond them (0.87 overflow after 1,400
 # iterations), so placement is timing-driven only.
-export PLACE_DENSITY   = 0.70
+# At a density of 0.70 the placer packed the west two thirds of the spine
+# to 70-85% after the tree and left its east end nearly empty. A site of
+# padding on each side at 0.62 fills the whole spine evenly (47-59% after
+# legalization). Kept through legalization as well, the padding left 36
+# of overflow at global routing, against none without it.
+export PLACE_DENSITY   = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_chains.tcl
