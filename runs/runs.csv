@@ -55,3 +55,5 @@ dmw_top-place-row-chains,,dmw_top,place,,,,94304,,,,a repeater chain along each 
 dmw_top-trial-signoff,d4f2d59,dmw_top,final,-510.0,-162526.7,-41.1,76,96301,,79796,routed database of dmw_top-drt-markers finished as it stands and signed off in full; crossings listed in e136825 and passing on it; IR 7.14% VDD; flat timing SS -512.2 ps; skew 164.0 ps SS; scan shift and four-state pass
 dmw_top-grid-spine,84ceda3,dmw_top,grt,-328.8,-12844.4,-40.1,88,,13034,80108,M5 pairs across the spine at the tiles' strap columns and one in the front band; vectorless drop of the placed top 59.7 mV to 14.2 mV on VDD and 56.0 mV to 14.6 mV on VSS; after the tree setup +4.3 hold +10.0 with 6312 hold buffers and skew 57.0 ps SS 41.2 ps FF and 52.9%; global route 88 at the end (50 gcells at x 58-62 y 72-86) with skew 98.4 ps SS on its parasitics
 dmw_top-tall-spine,,dmw_top,route,-397.1,-29395.2,-38.3,0,58349,,,probe of the outline with the die 22.68 um higher (426.384 x 240.84) and a 76.14 um spine with the flow of 84ceda3; regions 33486 um2 about 36% full; five-round probe 66; after the tree setup +0.1 hold +10.0 with 5728 hold buffers; global route without overflow in 32 minutes; skew 108.8 ps SS on its parasitics; detailed routing with 14 threads 96110 markers after the first pass and 58349 after the second (about 14 and 10 minutes); stopped to land; not a committed configuration
+dmw_top-place-spread-pad2,,dmw_top,grt,,,,36,,13089,79803,a site of padding each side in global placement and legalization at density 0.62; after the tree setup +0.4 hold +10.0 with 5355 hold buffers and skew 55.2 ps SS; global route 387 gcells over at round 5 and 36 at the end; not taken into the flow
+dmw_top-place-spread,c58b9d2,dmw_top,grt,-424.2,-17873.7,-80.5,0,75004,13086,79764,a site of padding each side in global placement only at density 0.62; spine strips 47-59% after legalization (was 53-85% with the empty east end); after the tree setup +0.9 hold +10.0 with 5334 hold buffers and skew 60.7 ps SS 41.9 ps FF; utilization 53.2% SLVT 7.1%; global route without overflow after 23 rounds (32 min); on its parasitics skew 143.0 ps SS; two passes of detailed routing on the same database 116415 then 75004 markers

@@ -28,21 +28,21 @@ ECO stage on the routed tile now joins the rails to the ring with the
 grid's own stacks and swaps the input buffers to RVT, which has the same
 layout.
 
-The top is routed only as a trial. Its flow stops at global routing,
-which keeps 88 of overflow in the spine's south-west corner (run
-`dmw_top-grid-spine`, commit 84ceda3), and detailed routing from the
-global route before it (76) does not converge: 139,330 markers after
-the first pass, 96,301 after the second and 95,513 after two more. The markers lie all over the spine, whose global routes fill
-69% to 82% of the tracks of M2 to M6 there, a third of it the broadcast
-and dispatch chains (run `dmw_top-route-spine`). Two ways of moving the
-buses over the tiles, a driver for each row and a repeater chain along
-each row's edge, made global routing far worse (29,157 and 94,304 on the
-five-round probe) and were taken out. A probe with a 76.14 um spine
-(the die 22.68 um higher) brings every layer to 62% or less and routes
-globally without overflow (run `dmw_top-tall-spine`), but its detailed
-routing still left 58,349 markers after two passes, its regions are
-only about 36% full, well under the 52% target, and it would change the
-outline that RTL freeze fixed.
+The top is routed only as a trial. Its global routing now ends without
+overflow (run `dmw_top-place-spread`), since the placer spreads the
+top's cells over the whole spine instead of packing its west two thirds
+to 70-85% and leaving the east end empty. Detailed routing still does
+not converge: the same global route left 116,415 markers after the
+first pass and 75,004 after the second, against 139,330 and 96,301 on
+the trial. The tiles' pins stand on every other M3 and M5 track of each
+pin edge and the two rows face each other, so the drops to the tiles
+take about half of the spine's M3 and M5 tracks over its whole height,
+and the global route uses 65% of the spine's derated M3 and 61% of M4,
+against 41% and 17% on the tile. Two ways of moving the buses over the
+tiles made global routing far worse and were taken out, and a taller
+spine (run `dmw_top-tall-spine`) would change the outline that RTL
+freeze fixed and leave its regions about 36% full (runs
+`dmw_top-route-spine`, `dmw_top-place-spread`).
 
 The routed trial, two passes of detailed routing from the global route
 with 76 of overflow, was finished to GDS as it stands and signed off in
@@ -83,14 +83,14 @@ The routed tile of run `dmw_tile-signoff-eco` (flow of commit bc860f2).
 | tile size | about 24,000 cells | 12,990 synthesized | `dmw_tile-place`, 8ae03b4 |
 | top size | about 16,000 cells (limit 48,000) | 64,369 synthesized, 72,289 placed with 6,930 bus repeaters, 79,796 after the tree; sign-off counts 60,330 on the routed trial, buffers and ties aside | `dmw_top-grt-columns`, 1cda44b; `dmw_top-trial-signoff` |
 | clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +164.0 ps setup at SS on the routed tile, sign-off | `dmw_tile-signoff-eco`, bc860f2 |
-| clock, top | as above | +1.9 ps placed, TNS 0, before repair; -328.8 ps on the global routes with the spine grid (84ceda3); -510.0 ps at SS on the routed trial (sign-off, 1,693 endpoints) | `dmw_top-grt-columns`, 1cda44b; `dmw_top-trial-signoff` |
-| clock, top after the tree | met after repair | setup +4.3 ps SS, hold +10.0 ps FF, 6,312 hold buffers, with the spine grid | `dmw_top-grid-spine`, 84ceda3 |
-| hold at FF | met | tile +2.9 ps, its worst over SS and FF (sign-off); top +10.0 ps after the tree; on the routed trial -50.1 ps at an input port (sign-off) and -26.4 ps at FF flat | `dmw_tile-signoff-eco`, `dmw_top-grid-spine`, `dmw_top-trial-signoff` |
+| clock, top | as above | +1.9 ps placed, TNS 0, before repair; -424.2 ps on the global routes, TNS -17.9 ns, at the broadcast chains' first stage and the front band's clock branch (c58b9d2); -510.0 ps at SS on the routed trial (sign-off, 1,693 endpoints) | `dmw_top-grt-columns`, 1cda44b; `dmw_top-place-spread`, c58b9d2; `dmw_top-trial-signoff` |
+| clock, top after the tree | met after repair | setup +0.9 ps SS, hold +10.0 ps FF, 5,334 hold buffers | `dmw_top-place-spread`, c58b9d2 |
+| hold at FF | met | tile +2.9 ps, its worst over SS and FF (sign-off); top +10.0 ps after the tree and -80.5 ps on the global routes; on the routed trial -50.1 ps at an input port (sign-off) and -26.4 ps at FF flat | `dmw_tile-signoff-eco`, `dmw_top-place-spread`, `dmw_top-trial-signoff` |
 | uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | CI on 6419249 |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
-| skew | 100 ps across top and tiles | after the tree 57.0 ps SS and 41.2 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins; 98.4 ps SS on the global routes; flat on the routed trial 164.0 ps SS and 121.2 ps FF, one SRAM 59.1 ps from the top flops' mean | `dmw_top-grid-spine`, 84ceda3; `check-skew` on `dmw_top-trial-signoff` |
-| SLVT share | at most 35% | tile 0.6%; top 7.0% after the tree | floorplan check, `dmw_top-grt-columns` |
-| utilization | tile 58%, top 52% | tile 59.7% placed, 67.7% routed; top 48.4% placed, under the check's 49% floor, and 52.9% after the tree, which passes | floorplan check, `dmw_top-grt-columns`, `dmw_top-grid-spine` |
+| skew | 100 ps across top and tiles | after the tree 60.7 ps SS and 41.9 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins; 143.0 ps SS and 113.6 ps FF on the global routes; flat on the routed trial 164.0 ps SS and 121.2 ps FF, one SRAM 59.1 ps from the top flops' mean | `dmw_top-place-spread`, c58b9d2; `check-skew` on `dmw_top-trial-signoff` |
+| SLVT share | at most 35% | tile 0.6%; top 7.1% after the tree | floorplan check, `dmw_top-place-spread` |
+| utilization | tile 58%, top 52% | tile 59.7% placed, 67.7% routed; top 48.4% placed, under the check's 49% floor, and 53.2% after the tree, which passes | floorplan check, `dmw_top-grt-columns`, `dmw_top-place-spread` |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
 | outline | about 2:1 | 426.384 x 218.16 um, 93,020 um2, 1.95:1, fixed at RTL freeze | floorplan |
 | keep-out | 80 x 80 um, north-east | clear, blocked, M1 to M4 obstructed | floorplan check |
@@ -98,7 +98,7 @@ The routed tile of run `dmw_tile-signoff-eco` (flow of commit bc860f2).
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,285 and a ring chain of 343 | floorplan check, `dmw_top-grt-columns` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-route-eco`, `dmw_top-trial-signoff` |
 | tile routing | no marker | none after the clean-up, ECO and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-eco`, bc860f2 |
-| top routing | no overflow | missed by seven attempts: best 62 after 30 rounds, 88 with the spine grid, all at the spine's south-west corner; detailed routing does not converge (96,301 markers after two passes, 95,513 after four) | `dmw_top-grt-bus`, `dmw_top-route-spine` |
+| top routing | no overflow | met: no overflow after 23 rounds with the cells spread over the spine (88 before); detailed routing does not converge (75,004 markers after two passes, 96,301 on the trial) | `dmw_top-place-spread`, c58b9d2; `dmw_top-route-spine` |
 | scan shift | every chain shifts | tile 2 of 2 on its final netlist after the sign-off ECO; top 45 of 45 on the routed trial's final netlist with the tile's | `check-scan-shift`, bc860f2 and `dmw_top-trial-signoff` |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.41% (sign-off); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-signoff-eco`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
@@ -127,9 +127,11 @@ Closed:
 - the top's buses: each broadcast and dispatch bit is one chain of
   repeaters, one a column, so 770 bus wires cross any point of the spine
   instead of 1,540 (run `dmw_top-grt-bus`);
-- the top's tree after repair: setup +4.3 ps at SS, hold +10.0 ps at FF,
-  skew 57.0 ps, utilization 52.9% and SLVT 7.0% by the floorplan check
-  (run `dmw_top-grid-spine`);
+- the top's tree after repair: setup +0.9 ps at SS, hold +10.0 ps at FF,
+  skew 60.7 ps, utilization 53.2% and SLVT 7.1% by the floorplan check
+  (run `dmw_top-place-spread`);
+- the top's global routing without overflow (review row R13), with the
+  top's cells spread evenly over the spine (run `dmw_top-place-spread`);
 - the top's clock-domain crossings, listed in its configuration; the
   crossings check passes on the routed trial's netlist (7 of 7);
 - scan shift (45 chains) and the four-state run pass on the routed
@@ -140,18 +142,18 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- the top's routing: global routing keeps 88 of overflow in the spine's
-  south-west corner (review row R13, seven attempts, best 62), and
-  detailed routing does not converge, because the spine's global routes
-  fill 69% to 82% of its tracks on M2 to M6, a third of it the bus
-  chains' drops across the spine at every column (run
-  `dmw_top-route-spine`); moving the buses over the tiles has failed
-  twice at the global router, and a taller spine would take the top's
-  utilization well under its 52% target;
-- the top's timing on routed wires: setup -510.0 ps at SS and hold
-  -50.1 ps at an input port on the routed trial, and flat skew 164.0 ps
-  at SS, because the tree, balanced on estimated wires, was routed
-  around the crowded spine;
+- the top's detailed routing, which does not converge: 75,004 markers
+  after two passes on the global route without overflow (run
+  `dmw_top-place-spread`), because the drops to the tiles' pins take
+  about half of the spine's M3 and M5 tracks over its whole height;
+  moving the buses over the tiles has failed twice at the global
+  router, and a taller spine would change the frozen outline and take
+  the top's utilization well under its 52% target;
+- the top's timing on routed wires: setup -424.2 ps and skew 143.0 ps
+  at SS on the global routes (run `dmw_top-place-spread`), at the
+  broadcast chains' first stage and the front band's clock branch;
+  setup -510.0 ps at SS and hold -50.1 ps at an input port on the
+  routed trial, and flat skew 164.0 ps at SS there;
 - the top's electrical and clock slew limits on the routed trial (2,660
   slew and 57 capacitance misses at SS, 192 clock pins over 60 ps at TT);
 - the top's drop with the new spine grid on a routed top (7.14% on the
