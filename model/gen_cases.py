@@ -18,6 +18,7 @@ OP_HEIGHT = 1
 OP_RAY = 2
 OP_GAP = 3
 OP_HEADER = 5
+STEPS_BITS = 5
 
 RAY_NAMES = ("ox", "oy", "oz", "dx", "dy", "dz", "tmin", "tmax")
 UNUSED_BITS = ((1 << 17) - 1) << (495 - 256)
@@ -72,7 +73,8 @@ def add_ray(stream, ray, tag=None):
     second = model.walk(rec, heights, stream["alternate"])
     result = model.pack_result(tag, first)
     alternate = model.pack_result(tag, second)
-    word = (OP_RAY << 360) | (model.pack_ray(ray) << 144) | (result << 72) | alternate
+    steps = (second["steps"] << STEPS_BITS) | first["steps"]
+    word = (steps << 364) | (OP_RAY << 360) | (model.pack_ray(ray) << 144) | (result << 72) | alternate
     stream["words"].append(word)
 
     stream["rays"] += 1
@@ -96,7 +98,7 @@ def write_stream(stream, folder):
     path = os.path.join(folder, stream["name"])
     with open(path, "w", newline="\n") as handle:
         for word in words:
-            handle.write("%091x\n" % word)
+            handle.write("%094x\n" % word)
 
     # Report the file
     hits, misses, timeouts = stream["counts"][1], stream["counts"][0], stream["counts"][2]
@@ -581,6 +583,36 @@ def timeouts():
     return stream
 
 
+# edges.mem
+
+def leaves_on_step(heights, family, upward, step):
+    def leaves_edge(ray):
+        rec = model.setup(ray)
+        if rec["miss"] or rec["s" + family] != upward:
+            return False
+        res, log = walk_of(ray, heights)
+        ends = log[-1]
+        return res["status"] == model.MISS and res["steps"] == step and not ends["last"] and ends["family"] == family
+    return leaves_edge
+
+
+def edges():
+    stream = new_stream("edges.mem", alternate=4)
+    generator = random.Random(1111)
+    sub = 60
+    heights = noise(generator, 0, 300)
+    add_heights(stream, sub, heights)
+
+    # Leave the sub-triangle on the fourth step, before the exit distance, through the u and v
+    # edges going down and the w edge going up. Rounding of the crossings puts the edge ahead of
+    # the exit, so only the edge check ends the walk, and at TIMEOUT 4 a fifth step would time out.
+    for family, upward in (("u", 0), ("v", 0), ("w", 1)):
+        for count in range(4):
+            add_ray(stream, choose_ray(lambda: vertex_ray(generator, sub), leaves_on_step(heights, family, upward, 4),
+                                       tries=40000))
+    return stream
+
+
 # stream.mem
 
 def traffic():
@@ -764,7 +796,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     # Every builder has its own fixed seed, so each run rewrites identical files
-    for build in (directed, random_traffic, height_rewrites, distinct_subs, workload, timeouts, traffic,
+    for build in (directed, random_traffic, height_rewrites, distinct_subs, workload, timeouts, edges, traffic,
                   rising, ties, one_sub_order):
         write_stream(build(), folder)
         if UNMATCHED:

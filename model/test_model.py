@@ -353,6 +353,19 @@ class DegenerateRays(unittest.TestCase):
             res = model.walk(dict(base, i0=start, su=upward), [100] * 45, 24)
             self.assertEqual(res, {"status": 0, "index": 0, "entry": 0, "exit": 0, "steps": 1})
 
+    def test_edge_on_last_allowed_step(self):
+        base = {"te": 0, "tx": 1000, "tnu": SATP, "tnv": SATP, "tnw": SATP,
+                "incu": SATP, "incv": SATP, "incw": SATP, "oz": 0, "dz": 0,
+                "i0": 0, "j0": 0, "up0": 0, "su": 1, "sv": 1, "sw": 1, "miss": 0}
+
+        # Leave through each edge in each direction on the step that reaches TIMEOUT
+        for family, cell, upward in (("u", {"i0": 0}, 0), ("u", {"i0": 7}, 1), ("v", {"j0": 0}, 0),
+                                     ("v", {"j0": 7}, 1), ("w", {}, 0), ("w", {"j0": 7}, 1)):
+            rec = dict(base, **cell)
+            rec.update({"tn" + family: 100, "inc" + family: 100, "s" + family: upward})
+            res = model.walk(rec, [100] * 45, 1)
+            self.assertEqual(res, {"status": 0, "index": 0, "entry": 0, "exit": 0, "steps": 1}, family)
+
     def test_height_rounds_to_nearest(self):
         rec = {"te": 1, "tx": 3, "tnu": SATP, "tnv": SATP, "tnw": SATP,
                "incu": SATP, "incv": SATP, "incw": SATP, "oz": (1024 << 9) - 2, "dz": 1 << 19,

@@ -142,7 +142,7 @@ module dmw_tb;
   int ready_mode = READY_RANDOM;
 
   // Case stream
-  logic [363:0] cases [0:CASE_WORDS-1];
+  logic [373:0] cases [0:CASE_WORDS-1];
   bit item_taken [0:CASE_WORDS-1];
   int case_items = 0;
   int case_rays = 0;
@@ -152,6 +152,8 @@ module dmw_tb;
   // Expected results by tag
   logic [71:0] expected_default [0:65535];
   logic [71:0] expected_alternate [0:65535];
+  logic [4:0] steps_default [0:65535];
+  logic [4:0] steps_alternate [0:65535];
   byte tag_state [0:65535];
   real tag_accept_time [0:65535];
 
@@ -171,6 +173,8 @@ module dmw_tb;
   int dropped = 0;
   int hits_since_reset = 0;
   int timeouts_since_reset = 0;
+  int steps_least = 0;
+  int steps_most = 0;
   int progress_step = 50;
   int alternate_only = 0;
 
@@ -317,7 +321,7 @@ module dmw_tb;
   task automatic load_cases(input string name);
     string path;
     int file;
-    logic [363:0] word;
+    logic [373:0] word;
     logic [15:0] tag;
     path = {"tests/cases/", name, ".mem"};
     case_items = 0;
@@ -367,6 +371,8 @@ module dmw_tb;
           tag_state[tag] = TAG_WAITING;
           expected_default[tag] = word[143:72];
           expected_alternate[tag] = word[71:0];
+          steps_default[tag] = word[368:364];
+          steps_alternate[tag] = word[373:369];
           case_rays++;
         end
         default: fail($sformatf("%s: unknown operation %0d at item %0d", path, word[363:360], index));
@@ -408,6 +414,9 @@ module dmw_tb;
     real earliest;
     real latest;
     logic [71:0] expected;
+    int steps;
+    int least;
+    int most;
     bit matched;
     int candidates;
     int candidate_value;
@@ -417,6 +426,8 @@ module dmw_tb;
     matched = 1'b0;
     candidates = 0;
     allowed = "";
+    least = 0;
+    most = 0;
 
     // Try every TIMEOUT the ray's batch could have sampled
     for (int entry = 0; entry < timeout_entries; entry++) begin
@@ -427,7 +438,12 @@ module dmw_tb;
         continue;
       end
       expected = (timeout_value[entry] == 24) ? expected_default[tag] : expected_alternate[tag];
+      steps = (timeout_value[entry] == 24) ? steps_default[tag] : steps_alternate[tag];
+
+      // Keep the fewest and most steps over the values that give this result
       if (result == expected) begin
+        least = matched ? ((steps < least) ? steps : least) : steps;
+        most = matched ? ((steps > most) ? steps : most) : steps;
         matched = 1'b1;
       end
       candidates++;
@@ -440,7 +456,11 @@ module dmw_tb;
     end
     if (!matched) begin
       fail($sformatf("tag %04h: got %s, expected%s", tag, describe(result), allowed));
-    end else if (result[17:16] == 2'd1) begin
+      return;
+    end
+    steps_least += least;
+    steps_most += most;
+    if (result[17:16] == 2'd1) begin
       hits_since_reset++;
     end else if (result[17:16] == 2'd2) begin
       timeouts_since_reset++;
@@ -617,7 +637,7 @@ module dmw_tb;
 
   // Skip gaps, the header and rays already taken out of order
   function automatic void advance_stream();
-    logic [363:0] word;
+    logic [373:0] word;
     while (!stream_done && gap_remaining == 0) begin
       if (stream_position >= CASE_WORDS) begin
         stream_done = 1'b1;
@@ -641,7 +661,7 @@ module dmw_tb;
   endfunction
 
   function automatic void drive_inputs();
-    logic [363:0] word;
+    logic [373:0] word;
     ray_valid = 1'b0;
     height_valid = 1'b0;
     if (idle_noise) begin
@@ -709,7 +729,7 @@ module dmw_tb;
 
   // Pick a ray whose heights were written long before the reset and are not written again before it
   function automatic int find_priority_ray();
-    logic [363:0] word;
+    logic [373:0] word;
     bit touched [0:255];
     logic [7:0] sub;
     real settled;
@@ -791,6 +811,8 @@ module dmw_tb;
     end
     hits_since_reset = 0;
     timeouts_since_reset = 0;
+    steps_least = 0;
+    steps_most = 0;
 
     if (first_release_done) begin
       note($sformatf("rst_n released after %0d cycles, %0d rays dropped so far", cycle - reset_start_cycle, dropped));
@@ -1185,6 +1207,15 @@ module dmw_tb;
       fail($sformatf("STEPS reads %0d for %0d results with %0d hits and %0d timeouts",
                      values[REG_STEPS], results_counted, hits_since_reset, timeouts_since_reset));
     end
+
+    // Match the steps of the model's walks, a range where a ray's TIMEOUT is not known
+    if (values[REG_STEPS] < steps_least || values[REG_STEPS] > steps_most) begin
+      fail($sformatf("STEPS reads %0d, the model's walks of the returned rays make %0d to %0d",
+                     values[REG_STEPS], steps_least, steps_most));
+    end else begin
+      note($sformatf("STEPS matches the model's walks, %0d to %0d", steps_least, steps_most));
+    end
+
     if (hits_since_reset + timeouts_since_reset > 0 && values[REG_PEAK] == 0) begin
       fail("PEAK reads 0 after rays were walked");
     end
@@ -1532,6 +1563,15 @@ module dmw_tb;
     // All tiles again
     change_enable(32'hFFFF_FFFF);
     wait_for_completion();
+
+    // Leave an edge on the step that reaches TIMEOUT, so that a walk carried past the edge times out
+    ray_budget = 0;
+    switch_file("edges");
+    change_timeout(alternate_timeout);
+    repeat (GATHER_MARGIN_CYCLES) @(posedge clk);
+    ray_budget = -1;
+    wait_for_completion();
+    change_timeout(8'd24);
     check_final_counters();
   endtask
 

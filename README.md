@@ -58,7 +58,7 @@ across the spine at the tiles' own strap columns and one more in the
 front band, which took a vectorless analysis of the placed top from
 59.7 mV to 14.2 mV of drop. The figures below name the run and commit
 that made them; this landing's top flow figures come from commit
-84ceda3.
+c58b9d2.
 
 ![Routed trial of dmw_top: the spine and front band between the tiles, wires of every layer, 96,301 routing markers unrepaired](doc/images/dmw_top_routed_trial.png)
 
@@ -136,6 +136,11 @@ Closed:
   crossings check passes on the routed trial's netlist (7 of 7);
 - scan shift (45 chains) and the four-state run pass on the routed
   trial's final netlists;
+- the bench's step count: every counter read must match the model's step
+  count of the rays returned, and a case file of rays that leave their
+  sub-triangle on the last allowed step closes the `ring` run; two tile
+  mutants that had survived are caught by them, and the other seven
+  survivors are shown to be equivalent (Verification, section Mutants);
 - the own checks (flat timing, clock skew, scan shift, four-state run), each
   with a self-test that fails on a damaged input; the four-state run of the
   RTL and its self-test run in CI.
@@ -163,7 +168,11 @@ Open, each listed in `signoff/pending`:
 - a sign-off run of a top that the flow builds itself: every top figure
   from a routed database comes from the trial, which `make` does not
   rebuild;
-- `make signoff` has not been run through from a clean checkout.
+- `make signoff` has not been run through from a clean checkout;
+- the queue's fourth capture entry is never used, since at most three
+  records wait at once, and no bench run can reach it
+  (Verification, section The queue's capture buffer); the RTL keeps
+  it, as frozen.
 
 ## Using the repository
 
@@ -200,5 +209,5 @@ on a machine where results should outlive the checkout.
 | `flow/` | ORFS configurations and hooks: `flow/tile`, `flow/top`, shared scripts in `flow/scripts` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, own checks, verification |
 | `runs/` | the table of runs and a record of each run that decided something |
