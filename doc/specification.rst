@@ -484,6 +484,11 @@ any point instead of 1,540.
 The top's cells are placed only in its regions, which are the rows that
 remain after the floorplan cuts them to the regions' boxes. The front band
 was sized from the first placed top so that the regions come to 52%.
+Global placement pads every cell by a site on each side at a density of
+0.62, which fills the regions evenly, the spine's east end under the
+keep-out included. Without the padding, at 0.70, the placer packed the
+west two thirds of the spine to 70-85% after the clock tree and left its
+east end nearly empty, and global routing did not end without overflow.
 
 =============== ========== ================================================
 region          area um2   extent
