@@ -22,8 +22,9 @@ Mutants
 -------
 
 The sign-off command's mutant draws on the RTL of both levels left nine
-mutants alive before these checks. Two are now caught by them. The other
-seven change nothing that the block's ports can show, by the reasoning
+mutants alive before these checks. Two are now caught by them, and the
+command's own run on commit 2258875 lists only the other seven. These
+change nothing that the block's ports can show, by the reasoning
 below over the RTL, and each of them also passes all nine runs with the
 new checks.
 

@@ -12,9 +12,10 @@ SRAM macros, using OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed dmw_top: SRAM column on the west edge, the front band beside it, nine and seven tiles on either side of the 53.46 um spine, the keep-out in the north-east corner](doc/images/dmw_top_placed.png)
 
-The placed top of run `dmw_top-grt-columns` (commit 1cda44b): cells of
-the top's own regions in grey, the sixteen tiles as hard blocks, the
-three SRAMs on the west edge with the queue between the height halves.
+The placed top of run `dmw_top-place-spread` (commit c58b9d2): cells of
+the top's own regions in grey, spread evenly over the spine up to its
+east end, the sixteen tiles as hard blocks, the three SRAMs on the west
+edge with the queue between the height halves.
 
 **Not signed off.** The tile is signed off: its full sign-off run ends
 SIGNOFF PASS with 26 checks (run `dmw_tile-signoff-eco`, flow of commit
