@@ -81,15 +81,82 @@ for two passes in run ``dmw_top-route-spine``.
 Global routing now ends without overflow, which meets review row R13.
 The floorplan check passes with 53.2% utilization and 7.1% SLVT.
 
+More passes of detailed routing
+-------------------------------
+
+The trial had been judged on two passes and on a restart from its routed
+database, which the router begins again with its first pass. The global
+route of run ``dmw_top-place-spread`` was therefore routed in detail in
+one session of ten passes (``detailed_route -droute_end_iter 9``, 11
+threads; run ``dmw_top-route-passes``). The third pass, the first with a
+shifted grid of windows, raises the count, and the fourth, the first that
+weighs the markers, halves it:
+
+====== ========= ========== =========
+pass   markers   minutes    note
+====== ========= ========== =========
+1      118,750   25         first routing
+2      75,711    25
+3      82,623    23         shifted windows
+4      38,321    26
+5      27,720    19
+6      22,371    19
+====== ========= ========== =========
+
+With 7 threads the first two passes gave 116,415 and 75,004, so the
+counts depend on the thread count, and the flow pins it.
+
+Repair on the global routes
+---------------------------
+
+The spread cells lengthen the spine's nets, and on the global routes'
+parasitics setup is -424.2 ps and hold -80.5 ps (-328.8 ps and -40.1 ps
+before). The worst path starts at a broadcast register of the front band
+whose SDFHx1 drives 36.7 fF at a slew of 474 ps into an INVx1 ahead of
+the chain's first repeater, and its clock comes 100 ps after the top's
+mean through the front band's branch (skew 143.0 ps at SS).
+
+The flow's own repair after global routing is off, because it would
+repair scan enable's tree at the compute period. A hook that repairs on
+the global routes' parasitics as the tree's repair does, with scan enable
+left out of setup repair, was run on the same database (run
+``dmw_top-grt-repair``, 2 threads): repair_design found 631 slew and 17
+capacitance misses and inserted 1,392 buffers, setup repair took the
+worst slack from -424.2 ps to -21.8 ps at one endpoint
+(``u_collect.out_data[26]``) with 141 buffers and 193 resized cells, and
+hold repair reached +10.0 ps, the margin, with 176 hold buffers. Its
+legalization then failed on three of the new buffers, which lay over the
+tiles beyond the default reach of 27 um:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  wire16024
+   [ERROR DPL-0036] Detailed placement failed.
+
+The hook now legalizes with the placement stage's reach of 60 um. A run of
+the repair alone on the saved global route stopped in the router's
+incremental update (GRT-0183, heap underflow on ``_005307_``), so the
+stage is run again whole; the hook joins the flow only once that run
+passes.
+
 What is still open
 ------------------
 
-Detailed routing still does not converge in two passes. The markers
-fell by a fifth against the trial, but 75,004 remain, again spread over
-the spine's whole height and most of all from x = 41 to 266 um. The
-global route uses 65% of the derated M3 and 61% of M4, against 41% and
-17% on the tile, which routes clean. The tiles' 858 pins stand on every
-other M3 and M5 track along each pin edge, and the two rows face each
-other, so the drops to both rows take about half of the M3 and M5
-tracks across the spine's height at every column. The spine's logic has
-only the other half, and spreading the cells does not change that.
+Detailed routing is not finished. After two passes 75,004 to 75,711
+markers remain, spread over the spine's whole height and most of all
+from x = 41 to 266 um, and the count keeps falling in later passes, by
+about a fifth a pass from the fifth on. Whether it reaches zero within
+the flow's 32 passes is not known yet. The global route uses 65% of the
+derated M3 and 61% of M4, against 41% and 17% on the tile, which routes
+clean. The tiles' 858 pins stand on every other M3 and M5 track along
+each pin edge, and the two rows face each other, so the drops to both
+rows take about half of the M3 and M5 tracks across the spine's height
+at every column. The spine's logic has only the other half, and
+spreading the cells does not change that.
+
+Of the 858 pins on a tile's edge, 512 carry the broadcast block, which
+changes once a batch. Sending the block in two halves of 256 bits on two
+cycles would take 256 drops out of every column, about a third of the
+drops, and half of the spine's broadcast stages, at the cost of one cycle
+of the broadcast's budget. That changes both levels' RTL after freeze and
+the tile's ports, and is not tried here.

@@ -57,3 +57,5 @@ dmw_top-grid-spine,84ceda3,dmw_top,grt,-328.8,-12844.4,-40.1,88,,13034,80108,M5 
 dmw_top-tall-spine,,dmw_top,route,-397.1,-29395.2,-38.3,0,58349,,,probe of the outline with the die 22.68 um higher (426.384 x 240.84) and a 76.14 um spine with the flow of 84ceda3; regions 33486 um2 about 36% full; five-round probe 66; after the tree setup +0.1 hold +10.0 with 5728 hold buffers; global route without overflow in 32 minutes; skew 108.8 ps SS on its parasitics; detailed routing with 14 threads 96110 markers after the first pass and 58349 after the second (about 14 and 10 minutes); stopped to land; not a committed configuration
 dmw_top-place-spread-pad2,,dmw_top,grt,,,,36,,13089,79803,a site of padding each side in global placement and legalization at density 0.62; after the tree setup +0.4 hold +10.0 with 5355 hold buffers and skew 55.2 ps SS; global route 387 gcells over at round 5 and 36 at the end; not taken into the flow
 dmw_top-place-spread,c58b9d2,dmw_top,grt,-424.2,-17873.7,-80.5,0,75004,13086,79764,a site of padding each side in global placement only at density 0.62; spine strips 47-59% after legalization (was 53-85% with the empty east end); after the tree setup +0.9 hold +10.0 with 5334 hold buffers and skew 60.7 ps SS 41.9 ps FF; utilization 53.2% SLVT 7.1%; global route without overflow after 23 rounds (32 min); on its parasitics skew 143.0 ps SS; two passes of detailed routing on the same database 116415 then 75004 markers
+dmw_top-route-passes,c58b9d2,dmw_top,route,,,,0,22371,,79764,detailed routing of the global route of dmw_top-place-spread in one ten-pass session with 11 threads: 118750 75711 82623 38321 27720 22371 after passes one to six (19 to 26 minutes a pass); still running at the time of this row
+dmw_top-grt-repair,,dmw_top,grt,-21.8,-21.8,10.0,,,,,experiment: repair on the global routes' parasitics of dmw_top-place-spread with scan enable out of setup repair (2 threads); repair_design 1392 buffers for 631 slew and 17 capacitance misses; setup -424.2 to -21.8 ps with 141 buffers; hold to +10.0 ps with 176 hold buffers; legalization failed on three buffers over the tiles (DPL-0036) at the default reach; not taken into the flow yet

@@ -32,10 +32,11 @@ layout.
 The top is routed only as a trial. Its global routing now ends without
 overflow (run `dmw_top-place-spread`), since the placer spreads the
 top's cells over the whole spine instead of packing its west two thirds
-to 70-85% and leaving the east end empty. Detailed routing still does
-not converge: the same global route left 116,415 markers after the
-first pass and 75,004 after the second, against 139,330 and 96,301 on
-the trial. The tiles' pins stand on every other M3 and M5 track of each
+to 70-85% and leaving the east end empty. Detailed routing is not
+finished: in one session of ten passes the markers went from 118,750
+after the first pass to 22,371 after the sixth, and still fall by about
+a fifth a pass (run `dmw_top-route-passes`, still running at this
+commit); the trial had been judged on two passes (96,301). The tiles' pins stand on every other M3 and M5 track of each
 pin edge and the two rows face each other, so the drops to the tiles
 take about half of the spine's M3 and M5 tracks over its whole height,
 and the global route uses 65% of the spine's derated M3 and 61% of M4,
@@ -99,7 +100,7 @@ The routed tile of run `dmw_tile-signoff-eco` (flow of commit bc860f2).
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 x 1,285 and a ring chain of 343 | floorplan check, `dmw_top-grt-columns` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-route-eco`, `dmw_top-trial-signoff` |
 | tile routing | no marker | none after the clean-up, ECO and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-eco`, bc860f2 |
-| top routing | no overflow | met: no overflow after 23 rounds with the cells spread over the spine (88 before); detailed routing does not converge (75,004 markers after two passes, 96,301 on the trial) | `dmw_top-place-spread`, c58b9d2; `dmw_top-route-spine` |
+| top routing | no overflow | met: no overflow after 23 rounds with the cells spread over the spine (88 before); detailed routing not finished: 22,371 markers after six passes, falling by about a fifth a pass | `dmw_top-place-spread`, `dmw_top-route-passes`, c58b9d2 |
 | scan shift | every chain shifts | tile 2 of 2 on its final netlist after the sign-off ECO; top 45 of 45 on the routed trial's final netlist with the tile's | `check-scan-shift`, bc860f2 and `dmw_top-trial-signoff` |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.41% (sign-off); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-signoff-eco`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
@@ -148,16 +149,17 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- the top's detailed routing, which does not converge: 75,004 markers
-  after two passes on the global route without overflow (run
-  `dmw_top-place-spread`), because the drops to the tiles' pins take
-  about half of the spine's M3 and M5 tracks over its whole height;
-  moving the buses over the tiles has failed twice at the global
-  router, and a taller spine would change the frozen outline and take
-  the top's utilization well under its 52% target;
+- the top's detailed routing: 22,371 markers after six passes on the
+  global route without overflow, falling by about a fifth a pass (run
+  `dmw_top-route-passes`); the drops to the tiles' pins take about half
+  of the spine's M3 and M5 tracks over its whole height, so the spine
+  stays the crowded part;
 - the top's timing on routed wires: setup -424.2 ps and skew 143.0 ps
   at SS on the global routes (run `dmw_top-place-spread`), at the
   broadcast chains' first stage and the front band's clock branch;
+  repair on the global routes' parasitics reached -21.8 ps of setup and
+  the hold margin in a trial (run `dmw_top-grt-repair`) but is not in
+  the flow yet, since its legalization failed on three buffers;
   setup -510.0 ps at SS and hold -50.1 ps at an input port on the
   routed trial, and flat skew 164.0 ps at SS there;
 - the top's electrical and clock slew limits on the routed trial (2,660
