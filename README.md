@@ -186,7 +186,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (16.3 minutes from a clean clone of 3201649 on this machine with an empty HOME and 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs (28 minutes from a clean clone of 2258875 on this machine with an empty HOME and 3 threads beside other runs; 16.3 minutes with 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its nine runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
