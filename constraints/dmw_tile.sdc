@@ -45,7 +45,7 @@ set_input_delay {*}$outside -max 410 [get_ports stall]
 set_input_delay {*}$outside -min 25 [get_ports stall]
 
 # Broadcast, dispatch and batch control
-set spine_inputs [get_ports {rst_n start bcast_valid bcast_data[*] disp_valid disp_data[*] res_ack}]
+set spine_inputs [get_ports {rst_n start bcast_valid bcast_high bcast_data[*] disp_valid disp_data[*] res_ack}]
 set_input_delay {*}$outside -max 400 $spine_inputs
 set_input_delay {*}$outside -min 25 $spine_inputs
 

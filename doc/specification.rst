@@ -346,7 +346,14 @@ takes one a cycle. The batcher's loop from issue to the next issue is then
 30 cycles when enough rays wait, inside the 32 cycles of a full batch.
 
 The spine carries the height block from the SRAM read to every tile's store
-in at most 6 cycles, with register stages along the spine.
+in at most 6 cycles, with register stages along the spine. The block leaves
+the height memory two cycles after the read, the spine's first stage holds
+it whole, and its second stage sends it to the tiles in two beats: the low
+252 bits, then the high 251 with ``bcast_high`` set. The high beat is in
+every tile's store at the end of the fifth cycle after the read. The batcher
+starts a batch no sooner than two cycles after the block leaves the height
+memory, so a tile's ``start`` comes one cycle after the high beat at the
+earliest, and the next block comes at least six cycles after the last.
 
 Tile
 ----
@@ -359,7 +366,10 @@ port                   dir    description
 ``stall``              in     global stall: every pipeline flop holds
 ``start``              in     batch start, the same cycle in every tile
 ``bcast_valid``        in     ``bcast_data`` goes into the idle height buffer
-``bcast_data[502:0]``  in     ``{timeout[7:0], heights[494:0]}``
+``bcast_high``         in     with ``bcast_valid``: the beat is the high one
+``bcast_data[251:0]``  in     low beat: block bits 251:0; high beat: bits
+                              502:252 in ``bcast_data[250:0]``, where the
+                              block is ``{timeout[7:0], heights[494:0]}``
 ``disp_valid``         in     ``disp_data`` goes into the next-ray register
 ``disp_data[266:0]``   in     ``{tag[15:0], record[250:0]}``, shared by all tiles
 ``res_valid``          out    the result register is full
@@ -441,8 +451,9 @@ cells that sign-off's size check allows against the planned 32,000.
 Floorplan
 ---------
 
-The tile is 38.88 x 82.08 um. Its 856 signal pins stand on the south edge on
-every second track of M3 and M5, which needs at least 36.5 um of edge, and
+The tile is 38.88 x 82.08 um. Its 606 signal pins are spread evenly over
+slots on every second track of M3 and M5 along the south edge, which the
+856 pins before the two-beat broadcast needed 36.5 um of, and
 ``clk`` is on M5 at the middle of that edge. The height gives 58% utilization
 to the synthesized cells after the scan swap. The tile's grid has M1 and M2
 rails and pairs of M5 straps 12.96 um apart, which the top's via stacks land
@@ -466,10 +477,10 @@ collector below it in the spine's east end, beside the result pins.
 The spine is wider than the 12 um first planned. A 10.8 um spine with bands
 of 21.6 um north and south of the array left 497,252 of global route
 overflow, 44% of it in the spine and 43% over the tiles within 20 um of
-it. The spine carries 512 broadcast and 256 dispatch bits to every tile
+it. The spine carries 503 broadcast and 267 dispatch bits to every tile
 and 1,152 result bits to the collector, about 1,900 wires at its east end.
 Over a tile only M7 runs north and south, and its 607 tracks cannot take
-the drops of a tile's 856 pins as well as the wires that cross to the
+the drops of a tile's 856 pins, as it had before the two-beat broadcast, as well as the wires that cross to the
 other row, so the buses must run in the spine itself. The wider spine
 takes the area of the two bands, so the regions keep their size.
 
@@ -479,7 +490,9 @@ that column, with both tiles of the column hung on it. A Steiner tree of the who
 trunk along each row's pin edge, which is shorter than one trunk with a
 27 um drop to every tile, and so takes two of the spine's horizontal
 tracks for each bit. With the chains, 770 bus wires cross the spine at
-any point instead of 1,540.
+any point instead of 1,540. Sent in two beats, the broadcast block takes
+252 of them, so 519 bus wires cross the spine, and each tile has 606 signal pins
+instead of 856.
 
 The top's cells are placed only in its regions, which are the rows that
 remain after the floorplan cuts them to the regions' boxes. The front band
@@ -522,6 +535,17 @@ which the placed top fills to 48.4% and the top after its clock tree and
 repair to 52.8%.
 A later RTL change needs a reason from a report, a review or a failing
 test.
+
+One such change followed. Detailed routing of the top's global route,
+which has no overflow, still left 19,020 markers after seven passes of
+about 20 minutes each (run ``dmw_top-route-passes``), because the drops to
+the tiles' pins took about half of the spine's M3 and M5 tracks over its
+whole height. The broadcast block now goes to the tiles in two beats of
+252 bits (sections Batching and Floorplan), which takes 251 pins off every tile, 251
+drops out of every column and 251 chains out of the spine. It changes the
+tile's ports (section Tile), the broadcast stage of ``dmw_bcast`` and the
+tile's block capture, and leaves the outline, the batch rate and every
+result as they were.
 
 Clocks and scan
 ---------------

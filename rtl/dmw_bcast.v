@@ -14,7 +14,8 @@ module dmw_bcast #(
   input  wire [266:0]         record_data,
   input  wire                 start_load,
   output wire                 tile_bcast_valid,
-  output wire [502:0]         tile_bcast_data,
+  output wire                 tile_bcast_high,
+  output wire [251:0]         tile_bcast_data,
   output wire [NUM_TILES-1:0] tile_disp_valid,
   output wire [266:0]         tile_disp_data,
   output wire                 tile_start
@@ -23,6 +24,7 @@ module dmw_bcast #(
   // Advance the stage flags, holding them through a stall
   reg                 block_first;
   reg                 block_second;
+  reg                 block_third;
   reg [NUM_TILES-1:0] record_first;
   reg [NUM_TILES-1:0] record_second;
   reg                 start_first;
@@ -32,6 +34,7 @@ module dmw_bcast #(
     if (!rst_n) begin
       block_first <= 1'b0;
       block_second <= 1'b0;
+      block_third <= 1'b0;
       record_first <= {NUM_TILES{1'b0}};
       record_second <= {NUM_TILES{1'b0}};
       start_first <= 1'b0;
@@ -39,6 +42,7 @@ module dmw_bcast #(
     end else if (!stall) begin
       block_first <= block_load;
       block_second <= block_first;
+      block_third <= block_second;
       record_first <= record_tile;
       record_second <= record_first;
       start_first <= start_load;
@@ -58,11 +62,20 @@ module dmw_bcast #(
     .q       (block_first_data)
   );
 
-  dmw_gated_register #(.WIDTH(503)) u_block_second (
+  // Send the block to the tiles in two beats
+  // The low 252 bits go in the cycle after the first stage loads, and the
+  // high 251 in the cycle after that, with tile_bcast_high set. The first
+  // stage holds the block for both, since blocks come at least six cycles
+  // apart, and the batch starts in the tiles two cycles after the high
+  // beat at the earliest, since the batcher starts a batch no sooner than
+  // two cycles after the block leaves it.
+  wire [251:0] block_beat = block_second ? {1'b0, block_first_data[502:252]} : block_first_data[251:0];
+
+  dmw_gated_register #(.WIDTH(252)) u_block_second (
     .clk     (clk),
-    .enable  (block_first & ~stall),
+    .enable  ((block_first | block_second) & ~stall),
     .scan_en (scan_en),
-    .d       (block_first_data),
+    .d       (block_beat),
     .q       (tile_bcast_data)
   );
 
@@ -86,7 +99,8 @@ module dmw_bcast #(
     .q       (tile_disp_data)
   );
 
-  assign tile_bcast_valid = block_second;
+  assign tile_bcast_valid = block_second | block_third;
+  assign tile_bcast_high = block_third;
   assign tile_disp_valid = record_second;
   assign tile_start = start_second;
 

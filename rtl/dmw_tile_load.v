@@ -7,7 +7,8 @@ module dmw_tile_load (
   input  wire         scan_en,
   input  wire         start,
   input  wire         bcast_valid,
-  input  wire [502:0] bcast_data,
+  input  wire         bcast_high,
+  input  wire [251:0] bcast_data,
   input  wire         disp_valid,
   input  wire [266:0] disp_data,
   output reg          next_valid,
@@ -26,19 +27,30 @@ module dmw_tile_load (
   output wire [15:0]  walk_tag
 );
 
-  wire bcast_enable = bcast_valid & !stall;
+  wire low_enable = bcast_valid & !bcast_high & !stall;
+  wire high_enable = bcast_valid & bcast_high & !stall;
   wire disp_enable = disp_valid & !stall;
   wire start_enable = start & !stall;
 
   // Capture the next batch's block
+  // It comes in two beats: the low 252 bits, then the high 251 with
+  // bcast_high set.
   wire [502:0] load_block;
 
-  dmw_gated_register #(.WIDTH(503)) u_load_block (
+  dmw_gated_register #(.WIDTH(252)) u_load_low (
     .clk     (clk),
-    .enable  (bcast_enable),
+    .enable  (low_enable),
     .scan_en (scan_en),
     .d       (bcast_data),
-    .q       (load_block)
+    .q       (load_block[251:0])
+  );
+
+  dmw_gated_register #(.WIDTH(251)) u_load_high (
+    .clk     (clk),
+    .enable  (high_enable),
+    .scan_en (scan_en),
+    .d       (bcast_data[250:0]),
+    .q       (load_block[502:252])
   );
 
   // Copy the block on start instead of swapping halves, which saves a 495-bit

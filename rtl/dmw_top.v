@@ -292,7 +292,8 @@ module dmw_top #(
 
   // Spine stages
   wire                 tile_bcast_valid;
-  wire [502:0]         tile_bcast_data;
+  wire                 tile_bcast_high;
+  wire [251:0]         tile_bcast_data;
   wire [NUM_TILES-1:0] tile_disp_valid;
   wire [266:0]         tile_disp_data;
   wire                 tile_start;
@@ -309,6 +310,7 @@ module dmw_top #(
     .record_data      (record_data),
     .start_load       (start),
     .tile_bcast_valid (tile_bcast_valid),
+    .tile_bcast_high  (tile_bcast_high),
     .tile_bcast_data  (tile_bcast_data),
     .tile_disp_valid  (tile_disp_valid),
     .tile_disp_data   (tile_disp_data),
@@ -351,6 +353,7 @@ module dmw_top #(
         .stall       (stall[tile / 4]),
         .start       (tile_start),
         .bcast_valid (tile_bcast_valid),
+        .bcast_high  (tile_bcast_high),
         .bcast_data  (tile_bcast_data),
         .disp_valid  (tile_disp_valid[tile]),
         .disp_data   (tile_disp_data),

@@ -103,7 +103,7 @@ set left_pins [concat \
   [lrange $broadcast 0 $broadcast_half-1] \
   [lrange $dispatch 0 $dispatch_half-1] \
   [lrange $result 0 $result_half-1] \
-  rst_n start stall bcast_valid {scan_in[0]} {scan_out[0]}]
+  rst_n start stall bcast_valid bcast_high {scan_in[0]} {scan_out[0]}]
 set right_pins [concat \
   scan_en disp_valid res_ack res_valid step {scan_in[1]} {scan_out[1]} \
   [lrange $result $result_half end] \
