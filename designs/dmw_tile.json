@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=workload"
+      "+test=workload",
+      "+test=broadcast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,7 @@ Bench runs are named as the bench's ``+test=`` argument.
        batcher's issue to the collector FIFO's write. The SRAM read-data
        registers capture even during a stall. Timeouts count tested cells
        inside the tile, so no timer can run on during a stall.
-     - bench ``stalls``; flat timing of the stall loads
+     - bench ``stalls`` and ``broadcast``; flat timing of the stall loads
    * - R2
      - A tile's result is acknowledged a cycle late or while the tile is
        frozen, and one tag leaves twice.

@@ -789,6 +789,52 @@ def one_sub_order():
     return stream
 
 
+# broadcast.mem
+
+BEAT_BITS = 252
+PARKED_RESULTS = 6
+
+
+def broadcast():
+    stream = new_stream("broadcast.mem")
+    generator = random.Random(1313)
+
+    # Write two sub-triangles whose first broadcast beats differ widely, and one for parked results
+    first, second, parked = 90, 91, 92
+    fields = {first: noise(generator, 0, 400), second: noise(generator, 0, 400), parked: flat(100)}
+    beat_heights = (BEAT_BITS + model.HEIGHT_BITS - 1) // model.HEIGHT_BITS
+    for vertex in range(beat_heights):
+        fields[first][vertex] = generator.randint(1700, 2047)
+        fields[second][vertex] = generator.randint(0, 150)
+    for sub, heights in fields.items():
+        add_heights(stream, sub, heights)
+
+    # Accept a ray whose result changes when its block keeps the previous block's first beat
+    def needs_first_beat(sub, previous):
+        beat_mask = (1 << BEAT_BITS) - 1
+        own = model.block_from_heights(fields[sub])
+        stale = (own & ~beat_mask) | (model.block_from_heights(fields[previous]) & beat_mask)
+
+        def differs(ray):
+            rec = model.setup(ray)
+            if rec["miss"]:
+                return False
+            return model.walk(rec, model.heights_from_block(stale), 24) != model.walk(rec, fields[sub], 24)
+        return differs
+
+    # Send short walks whose results the bench parks in the block
+    for count in range(PARKED_RESULTS):
+        add_ray(stream, make_ray(parked, 0.3, 0.3, 1.0, 0.0, 0.0, -1.0, 0.0, 1.0))
+
+    # Send a long walk on one sub-triangle and a ray on the other, swapping them each trial
+    for trial in range(40):
+        walked, probed = (first, second) if trial % 2 == 0 else (second, first)
+        add_ray(stream, choose_ray(lambda: crossing_ray(generator, walked), long_walk(fields[walked], 14)))
+        add_ray(stream, choose_ray(lambda: realistic_ray(generator, probed), needs_first_beat(probed, walked),
+                                   tries=4000))
+    return stream
+
+
 def main():
     folder = CASES
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
@@ -797,7 +843,7 @@ def main():
 
     # Every builder has its own fixed seed, so each run rewrites identical files
     for build in (directed, random_traffic, height_rewrites, distinct_subs, workload, timeouts, edges, traffic,
-                  rising, ties, one_sub_order):
+                  rising, ties, one_sub_order, broadcast):
         write_stream(build(), folder)
         if UNMATCHED:
             print("  note: %d chosen rays lack their property (%s)" % (len(UNMATCHED), ", ".join(UNMATCHED)))

@@ -19,6 +19,14 @@ module dmw_tb;
   localparam int START_RESET_CYCLES = 110;
   localparam int START_RING_RESET_CYCLES = 12;
 
+  // Broadcast trials. Six parked results fill the port register and five FIFO entries, one short
+  // of the collector's stall. The gap and the pulse delay count from the acceptance of a ray.
+  localparam int PARKED_RESULTS = 6;
+  localparam int PARK_SETTLE_CYCLES = 200;
+  localparam int PROBE_GAP_FIRST = 19;
+  localparam int PULSE_DELAY = 42;
+  localparam int TRIAL_TAIL_CYCLES = 48;
+
   // A batch waits up to 48 cycles for rays and then reads its records, so a ray accepted up to
   // about 64 cycles after a TIMEOUT write lands can still join a batch that sampled the old value.
   localparam int GATHER_MARGIN_CYCLES = 80;
@@ -66,6 +74,7 @@ module dmw_tb;
   localparam int READY_STALLS = 2;
   localparam int READY_LOW = 3;
   localparam int READY_WINDOWS = 4;
+  localparam int READY_DRIVEN = 5;
 
   // Tiles enabled for a case file
   localparam int TILES_ALL = 0;
@@ -160,6 +169,7 @@ module dmw_tb;
   // Traffic state
   longint cycle = 0;
   longint last_progress_cycle = 0;
+  longint ray_accept_cycle = 0;
   bit offering = 1'b0;
   bit stream_done = 1'b0;
   int stream_position = 0;
@@ -225,6 +235,7 @@ module dmw_tb;
   int stall_windows = 0;
   bit window_low = 1'b0;
   int window_left = 0;
+  bit driven_ready = 1'b0;
 
   // TIMEOUT history, entry 0 being the reset value
   int timeout_entries = 1;
@@ -569,6 +580,7 @@ module dmw_tb;
       READY_STALLS: return stall_schedule();
       READY_LOW: return 1'b0;
       READY_WINDOWS: return window_schedule();
+      READY_DRIVEN: return driven_ready;
       default: return $urandom_range(99, 0) >= 15;
     endcase
   endfunction
@@ -618,6 +630,7 @@ module dmw_tb;
     outstanding++;
     rays_accepted++;
     stream_rays_accepted++;
+    ray_accept_cycle = cycle;
     log_event(EVENT_RAY);
     last_progress_cycle = cycle;
     results_quiet = 1'b0;
@@ -1467,6 +1480,83 @@ module dmw_tb;
     check_final_counters();
   endtask
 
+  // Offer the next ray of the stream and wait until it is taken
+  task automatic send_ray();
+    int accepted;
+    accepted = stream_rays_accepted;
+    allow_rays(1);
+    while (stream_rays_accepted == accepted && !stream_done) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Return just before the clock step of a given cycle
+  task automatic wait_for_cycle(input longint target);
+    while (cycle + 1 < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Hold result_ready high until a number of results have left
+  task automatic take_results(input int count);
+    int target;
+    target = results_received + count;
+    driven_ready = 1'b1;
+    while (results_received < target) begin
+      @(posedge clk);
+    end
+    driven_ready = 1'b0;
+  endtask
+
+  // Stall in every phase around a broadcast, on one tile with six results parked. Each trial
+  // sends a long walk and, a swept gap later, a probe ray on the other sub-triangle, so that the
+  // walk's result raises the stall near the probe's broadcast. One result_ready pulse, a cycle
+  // later in every other trial, ends the stall after an odd or an even number of cycles.
+  task automatic run_broadcast();
+    int trials;
+    int gap;
+    longint walk_cycle;
+    longint probe_cycle;
+    load_cases("broadcast");
+    ready_mode = READY_DRIVEN;
+    ray_budget = 0;
+    offering = 1'b1;
+    start_checks();
+    change_enable(enable_reset_value & 32'h0000_0001);
+
+    // Park results in the port register and the FIFO
+    while (outstanding < PARKED_RESULTS) begin
+      send_ray();
+    end
+    repeat (PARK_SETTLE_CYCLES) @(posedge clk);
+    note($sformatf("%0d results parked with result_ready low", outstanding));
+
+    // Sweep the probe gap, with both pulse delays at each
+    trials = (case_rays - PARKED_RESULTS) / 2;
+    for (int trial = 0; trial < trials; trial++) begin
+      gap = PROBE_GAP_FIRST + trial / 2;
+      send_ray();
+      walk_cycle = ray_accept_cycle;
+      wait_for_cycle(walk_cycle + gap);
+      send_ray();
+      probe_cycle = ray_accept_cycle;
+      wait_for_cycle(probe_cycle + PULSE_DELAY + trial % 2);
+      take_results(1);
+
+      // Let the probe's result arrive, then bring the parked count back
+      repeat (TRIAL_TAIL_CYCLES) @(posedge clk);
+      take_results(1);
+      if (trial % 8 == 7) begin
+        note($sformatf("%0d trials, probe gap up to %0d cycles", trial + 1, gap));
+      end
+    end
+
+    // Drain and check
+    ready_mode = READY_RANDOM;
+    wait_for_completion();
+    check_final_counters();
+  endtask
+
   // One tile at a time, so that every batch holds one ray and results leave in arrival order
   task automatic run_heights();
     load_cases("heights");
@@ -1839,6 +1929,7 @@ module dmw_tb;
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "workload": run_workload();
+      "broadcast": run_broadcast();
       default: fail({"unknown test ", test_name});
     endcase
     end_run();

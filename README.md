@@ -117,10 +117,11 @@ Closed:
   scan output is ANDed with `scan_en`, so none is unknown after reset;
 - RTL freeze, as of commit bee0bf6, with the outline fixed at 426.384 x
   218.16 um (specification, section RTL freeze);
-- the bench: nine runs from the specification, each reset alone in
+- the bench: ten runs from the specification, each reset alone in
   mid-traffic with an access in the first cycle after it, long result stalls,
-  ring traffic, height rewrites, 64 distinct sub-triangles and the sustained
-  workload; coverage and mutants run in CI;
+  stalls in every phase around a broadcast, ring traffic, height rewrites,
+  64 distinct sub-triangles and the sustained workload; coverage and mutants
+  run in CI;
 - constraints by mode for both levels, the tile's and the top's flow through
   placement, scan swap and stitching, the floorplan check and CI;
 - the tile: routed to GDS and signed off, SIGNOFF PASS with 26 checks
@@ -187,7 +188,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (28 minutes from a clean clone of 2258875 on this machine with an empty HOME and 3 threads beside other runs; 16.3 minutes with 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
-| `make bench` | builds the bench with Verilator and runs its nine runs |
+| `make bench` | builds the bench with Verilator and runs its ten runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | the flow of each level to placement, each stage from the saved database of the stage before |
