@@ -105,8 +105,12 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha2
 	      RUN_LOG_NAME_STEM=5_2_eco; \
 	  fi; \
 	fi
-	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/signoff_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_signoff_eco
+	rm -f $(TILE_RESULTS)/5_2_signoff_eco_nets.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/signoff_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_2_signoff_eco && break; \
+	  test $$attempt -lt 6 || exit 1; \
+	done
 	if grep -q "violation type" $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_signoff_eco_drc.rpt; then \
 	  echo "tile route: the sign-off ECO left markers"; exit 1; \
 	fi

@@ -19,7 +19,9 @@ TILE_VIEW_STEM = $(basename $(notdir $(TILE_VIEW_DB)))
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Runs are pinned to a thread count so that they repeat exactly.
+# Detailed routing, most of the top's run time, gets its own count.
 TOP_CORES ?= 6
+TOP_ROUTE_CORES ?= 12
 
 TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -38,7 +40,7 @@ TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/scan_chains.tcl flow/top/
 	flow/top/bus_columns.tcl flow/top/place.tcl
 TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
 	flow/top/clock_figures.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
-TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
+TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_repair.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
 	flow/top/tile_tracks.tcl
 TOP_FINAL_INPUTS := flow/top/final_rc.tcl flow/top/final_figures.tcl flow/top/clock_figures.tcl
 
@@ -133,11 +135,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_INPUTS)/route.sha256
 # only the flow's own files.
 TOP_ROUTE_REPORT := $(TOP_WORK)/reports/asap7/dmw_top/base/5_route_drc.rpt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	rm -f $(TOP_RESULTS)/5_2_cleanup_nets.txt
 	if grep -q "violation type" $(TOP_ROUTE_REPORT); then \
 	  for attempt in 1 2 3 4 5 6; do \
-	    $(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=16 run RUN_SCRIPT=$(CURDIR)/flow/tile/route_cleanup.tcl \
+	    $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=16 run RUN_SCRIPT=$(CURDIR)/flow/tile/route_cleanup.tcl \
 	      RUN_LOG_NAME_STEM=5_2_cleanup && break; \
 	    test $$attempt -lt 6 || exit 1; \
 	  done; \

@@ -132,12 +132,55 @@ foreach inst [$block getInsts] {
 }
 puts "signoff ECO: $swapped input buffers swapped to RVT"
 
+# Remove the wires of nets that earlier attempts found without pin access
+set blocked_file $::env(RESULTS_DIR)/5_2_signoff_eco_nets.txt
+set blocked {}
+if {[file exists $blocked_file]} {
+  set stream [open $blocked_file]
+  set blocked [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+}
+foreach name $blocked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 982 "signoff ECO: no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "signoff ECO: wires of [llength $blocked] nets without pin access removed"
+
 # Route again
 # The router checks the kept wires against the new supply shapes and
-# repairs what meets them.
+# repairs what meets them. It can stop on a pin that the kept wires leave
+# without an access point (DRT-1231). That pin's net is then noted, and
+# the next attempt removes its wires first.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_signoff_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_signoff_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1}]} {
+  set stream [open $::env(LOG_DIR)/5_2_signoff_eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins]} {
+    utl::error FLW 983 "signoff ECO: the router stopped, and not for a pin without access"
+  }
+  set pin [lindex $pins end]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 $slash-1]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 984 "signoff ECO: no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+  set stream [open $blocked_file a]
+  puts $stream [$net getName]
+  close $stream
+  utl::error FLW 985 "signoff ECO: $pin has no access point, so net [$net getName] is added for the next attempt"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -104,12 +104,14 @@ export POST_CTS_TCL    = $(TOP_HOOKS)/cts_repair.tcl
 # Routing
 # Global routing runs to the end even with overflow, so that its report
 # and timing can be read, and route_report.tcl then stops the flow before
-# detailed routing while any gcell is over capacity. Repair after global
-# routing is skipped, because its incremental routes stop on overflow
-# (GRT-0116) and the repair after the tree already holds 10 ps of hold
-# margin. The kit has no antenna rules, and antenna repair after global
-# routing found nothing on the tile but threw its routes away (EST-0005),
-# so only the repair after detailed routing runs.
+# detailed routing while any gcell is over capacity. The flow's own repair
+# after global routing stays off, since it would repair scan enable's tree
+# at the compute period. route_repair.tcl repairs slew, setup and hold on
+# the global routes' parasitics instead, with scan enable left out of
+# setup repair as after the tree, and routes the changed nets again. The
+# kit has no antenna rules, and antenna repair after global routing found
+# nothing on the tile but threw its routes away (EST-0005), so only the
+# repair after detailed routing runs.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_report.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

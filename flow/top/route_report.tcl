@@ -1,5 +1,6 @@
 # Control top global route report
 
+source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 source [file join [file dirname [info script]] tile_tracks.tcl]
 
