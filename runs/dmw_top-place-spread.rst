@@ -87,7 +87,7 @@ More passes of detailed routing
 The trial had been judged on two passes and on a restart from its routed
 database, which the router begins again with its first pass. The global
 route of run ``dmw_top-place-spread`` was therefore routed in detail in
-one session of ten passes (``detailed_route -droute_end_iter 9``, 11
+one session meant for ten passes (``detailed_route -droute_end_iter 9``, 11
 threads; run ``dmw_top-route-passes``). The third pass, the first with a
 shifted grid of windows, raises the count, and the fourth, the first that
 weighs the markers, halves it:
@@ -101,7 +101,11 @@ pass   markers   minutes    note
 4      38,321    26
 5      27,720    19
 6      22,371    19
+7      19,020    about 20
 ====== ========= ========== =========
+
+The session stopped during the eighth pass, when its machine stopped, so
+no routed database was written.
 
 With 7 threads the first two passes gave 116,415 and 75,004, so the
 counts depend on the thread count, and the flow pins it.
@@ -145,8 +149,8 @@ What is still open
 Detailed routing is not finished. After two passes 75,004 to 75,711
 markers remain, spread over the spine's whole height and most of all
 from x = 41 to 266 um, and the count keeps falling in later passes, by
-about a fifth a pass from the fifth on. Whether it reaches zero within
-the flow's 32 passes is not known yet. The global route uses 65% of the
+about a sixth a pass from the fifth on. The broadcast in two beats
+followed (run ``dmw_top-bcast-beats``). The global route uses 65% of the
 derated M3 and 61% of M4, against 41% and 17% on the tile, which routes
 clean. The tiles' 858 pins stand on every other M3 and M5 track along
 each pin edge, and the two rows face each other, so the drops to both
