@@ -75,8 +75,8 @@ pass   one beat           two beats, early   minutes
 11     --                 3,893              14.2
 ====== ================== ================== ============
 
-The early run was still routing when this record was written, and its
-later passes are not recorded. Eleven passes took 3.0 hours. The
+The early run was stopped in its twelfth pass, so that the flow's own
+global route could be routed in detail on its threads. Eleven passes took 3.0 hours. The
 markers fall by about a tenth a pass from the seventh on, with a larger
 step every few passes, where the router widens its windows.
 
@@ -155,8 +155,10 @@ What is still open
 
 The tile's hold and slew misses above.
 
-The flow's own global route has not been routed in detail. At the early
-run's rate the flow's 32 passes take about six hours with 8 threads.
+The flow's own global route was then routed in detail with the flow's
+settings and 12 threads. Its first pass left 71,250 markers in 16
+minutes, and the run was still routing when this record was written.
+At the early run's rate the flow's 32 passes take about six hours with 8 threads.
 Hold after routing is not known, and its margin on the global routes is
 only 0.5 ps. The route
 stage now runs with 12 threads of its own (``TOP_ROUTE_CORES``).

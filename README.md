@@ -46,7 +46,9 @@ through global routing with no overflow after 8 rounds in 4 minutes, and
 its repair on the global routes' parasitics takes setup from -81.2 ps to
 +4.6 ps at SS, with hold at +0.5 ps at FF and skew 77.6 ps at SS (run
 `dmw_top-bcast-beats`; 143.0 ps with one beat, before repair). Detailed
-routing of the flow's own global route has not been run yet.
+routing of the flow's own global route with 12 threads left 71,250
+markers after its first pass in 16 minutes and was still running at
+this landing (run `dmw_top-bcast-beats`).
 
 The routed trial of the one-beat RTL, two passes of detailed routing
 from a global route with 76 of overflow, was finished to GDS as it stands
@@ -102,11 +104,11 @@ one-beat broadcast, 856 pins).
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff` |
 | tile routing | no marker | none after the clean-up and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-beats` |
-| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; detailed routing of it not run; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
-| scan shift | every chain shifts | tile 2 of 2 on its final netlist after the sign-off ECO; top 45 of 45 on the routed trial's final netlist with the tile's | `check-scan-shift`, bc860f2 and `dmw_top-trial-signoff` |
+| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; 71,250 markers after the first pass of its detailed routing, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
+| scan shift | every chain shifts | tile 2 of 2 (962 flops each) on the final netlist of the two-beat tile of run `dmw_tile-signoff-beats`; top 45 of 45 on the routed trial's final netlist of the one-beat RTL with the tile's | `check-scan-shift` tile part on `dmw_tile-signoff-beats` and on `dmw_top-trial-signoff` |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (sign-off; one beat 0.41%); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
-| flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
-| four-state after reset | no control output unknown | passes on the RTL and on the routed trial's final netlists | `check-four-state` on `dmw_top-trial-signoff` |
+| flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial of the one-beat RTL stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
+| four-state after reset | no control output unknown | passes on the RTL and on the routed trial's final netlists of the one-beat RTL | `check-four-state` on `dmw_top-trial-signoff` |
 
 ## Closed and open
 
@@ -155,8 +157,9 @@ Open, each listed in `signoff/pending`:
   by up to 17.6 ps, an input buffer's input and a hold buffer's output
   (run `dmw_tile-signoff-beats`); the one-beat tile had passed with
   +2.9 ps of hold;
-- the top's detailed routing: the flow's own global route has not been
-  routed in detail yet; an early run of the two-beat RTL fell to 6,979
+- the top's detailed routing: the flow's own global route left 71,250
+  markers after the first pass and was still routing at this landing
+  (run `dmw_top-bcast-beats`); an early run of the two-beat RTL fell to 6,979
   markers after seven passes and 3,893 after eleven (run
   `dmw_top-bcast-beats-early`), against 19,020 after seven with one beat;
 - the top's timing on routed wires: on the global routes of the flow after repair, setup +4.6 ps at SS and hold +0.5 ps at FF, under the 10 ps that hold repair keeps, and skew 77.6 ps at SS (run `dmw_top-bcast-beats`); setup -510.0 ps at SS
@@ -188,7 +191,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (28 minutes from a clean clone of b09a068 on this machine with an empty HOME and 3 threads beside other runs; 16.3 minutes with 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs (23 minutes from a clean clone of f503e8a on this machine with an empty HOME and 4 threads beside other runs; 16.3 minutes with 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its ten runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
