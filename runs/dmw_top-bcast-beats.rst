@@ -157,7 +157,7 @@ The tile's hold and slew misses above.
 
 The flow's own global route was then routed in detail with the flow's
 settings and 12 threads. Its first pass left 71,250 markers in 16
-minutes, and the run was still routing when this record was written.
+minutes and its second 34,992 in about 11, and the run was still routing when this record was written.
 At the early run's rate the flow's 32 passes take about six hours with 8 threads.
 Hold after routing is not known, and its margin on the global routes is
 only 0.5 ps. The route

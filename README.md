@@ -47,8 +47,8 @@ its repair on the global routes' parasitics takes setup from -81.2 ps to
 +4.6 ps at SS, with hold at +0.5 ps at FF and skew 77.6 ps at SS (run
 `dmw_top-bcast-beats`; 143.0 ps with one beat, before repair). Detailed
 routing of the flow's own global route with 12 threads left 71,250
-markers after its first pass in 16 minutes and was still running at
-this landing (run `dmw_top-bcast-beats`).
+markers after its first pass in 16 minutes and 34,992 after the second,
+and was still running at this landing (run `dmw_top-bcast-beats`).
 
 The routed trial of the one-beat RTL, two passes of detailed routing
 from a global route with 76 of overflow, was finished to GDS as it stands
@@ -104,7 +104,7 @@ one-beat broadcast, 856 pins).
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff` |
 | tile routing | no marker | none after the clean-up and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-beats` |
-| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; 71,250 markers after the first pass of its detailed routing, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
+| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; 71,250 and 34,992 markers after the first two passes of its detailed routing, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
 | scan shift | every chain shifts | tile 2 of 2 (962 flops each) on the final netlist of the two-beat tile of run `dmw_tile-signoff-beats`; top 45 of 45 on the routed trial's final netlist of the one-beat RTL with the tile's | `check-scan-shift` tile part on `dmw_tile-signoff-beats` and on `dmw_top-trial-signoff` |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (sign-off; one beat 0.41%); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial of the one-beat RTL stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
@@ -158,7 +158,7 @@ Open, each listed in `signoff/pending`:
   (run `dmw_tile-signoff-beats`); the one-beat tile had passed with
   +2.9 ps of hold;
 - the top's detailed routing: the flow's own global route left 71,250
-  markers after the first pass and was still routing at this landing
+  markers after the first pass and 34,992 after the second, and was still routing at this landing
   (run `dmw_top-bcast-beats`); an early run of the two-beat RTL fell to 6,979
   markers after seven passes and 3,893 after eleven (run
   `dmw_top-bcast-beats-early`), against 19,020 after seven with one beat;
