@@ -28,6 +28,7 @@ TILE_PLACE_INPUTS := flow/tile/place.tcl flow/scripts/scan_stitch.tcl
 TILE_CTS_INPUTS := constraints/dmw_tile.sdc flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
 TILE_ROUTE_INPUTS := constraints/dmw_tile.sdc flow/tile/global_route.tcl flow/tile/route_cleanup.tcl flow/tile/route_eco.tcl \
 	flow/tile/signoff_eco.tcl
+TILE_ECO_INPUTS := constraints/dmw_tile.sdc flow/tile/timing_eco.tcl flow/tile/timing_eco_extract.tcl
 TILE_FINAL_INPUTS := flow/tile/final_figures.tcl
 TILE_VIEWS := $(TILE_WORK)/views
 
@@ -68,6 +69,9 @@ $(TILE_INPUTS)/cts.sha256: tile-inputs
 $(TILE_INPUTS)/route.sha256: tile-inputs
 	$(call tile-hash,$(TILE_ROUTE_INPUTS),Finishing)
 
+$(TILE_INPUTS)/eco.sha256: tile-inputs
+	$(call tile-hash,$(TILE_ECO_INPUTS),Finishing)
+
 $(TILE_INPUTS)/final.sha256: tile-inputs
 	$(call tile-hash,$(TILE_FINAL_INPUTS),End)
 
@@ -88,10 +92,12 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_INPUTS)/cts.sha256
 # nets on the routed database, before the fill cells go in. What the
 # clean-up leaves is routed again with the supply stacks beside it taken
 # out. The sign-off ECO then joins the rails to the ring, routes again
-# what meets the new stacks, and slows the input buffers for hold.
+# what meets the new stacks, and slows the input buffers for hold. Its
+# database is kept, so that the timing ECO, a stage of its own, can be
+# changed without routing the tile again.
 TILE_ROUTE_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_drc.rpt
 TILE_CLEANUP_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_cleanup_drc.rpt
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha256
+$(TILE_RESULTS)/5_2_signoff_eco.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha256
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt do-5_2_route
 	rm -f $(TILE_RESULTS)/5_2_cleanup_nets.txt
 	if grep -q "violation type" $(TILE_ROUTE_REPORT); then \
@@ -114,6 +120,22 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_INPUTS)/route.sha2
 	if grep -q "violation type" $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_signoff_eco_drc.rpt; then \
 	  echo "tile route: the sign-off ECO left markers"; exit 1; \
 	fi
+	cp $(TILE_RESULTS)/5_2_route.odb $@
+
+# The timing ECO repairs hold and slew with a margin on the extracted
+# wires of the routed tile, and routes what it changed. It writes
+# 5_2_route.odb, which the fill reads.
+TILE_ECO_REPORT := $(TILE_WORK)/reports/asap7/dmw_tile/base/5_route_timing_eco_drc.rpt
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_signoff_eco.odb $(TILE_INPUTS)/eco.sha256
+	$(TILE_FLOW) ECO_SOURCE=5_2_signoff_eco.odb ECO_SPEF=5_2_timing_eco_before.spef \
+	  run RUN_SCRIPT=$(CURDIR)/flow/tile/timing_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_timing_eco_before
+	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/tile/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_timing_eco
+	if grep -q "violation type" $(TILE_ECO_REPORT); then \
+	  echo "tile route: the timing ECO left markers"; exit 1; \
+	fi
+	$(TILE_FLOW) ECO_SOURCE=5_2_route.odb ECO_SPEF=5_2_timing_eco_after.spef \
+	  run RUN_SCRIPT=$(CURDIR)/flow/tile/timing_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_timing_eco_after
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report writes 6_final.odb and the DEF that the GDS is streamed from
