@@ -18,19 +18,18 @@ evenly over the spine up to its east end, the sixteen tiles as hard
 blocks, the three SRAMs on the west edge with the queue between the
 height halves.
 
-**Not signed off.** Neither level is signed off at this commit. The
-broadcast block now goes to the tiles in two beats of 252 bits, which
-takes 251 pins off every tile and 251 chains out of the spine
-(specification, section RTL freeze). The tile, rebuilt with it from an
-empty build folder on a new machine, ends SIGNOFF FAIL with 25 checks passed
-(run `dmw_tile-signoff-beats`): hold misses by 2.5 ps at SS at three
-broadcast inputs of the high half, and four pins are over the 320 ps slew
-limit by up to 17.6 ps, the worst an input buffer's input. Its setup
-is +182.5 ps at SS, its static drop 0.31%, and routing, DRC and LVS pass.
-The tile of the one-beat RTL had ended SIGNOFF PASS with 26 checks (run
-`dmw_tile-signoff-eco`, commit bc860f2). The top is not routed in detail
-by the flow yet, and its routed trial of the one-beat RTL ended SIGNOFF
-FAIL.
+**The tile is signed off; the top is not.** The broadcast block goes to
+the tiles in two beats of 252 bits, which takes 251 pins off every tile
+and 251 chains out of the spine (specification, section RTL freeze).
+The two-beat tile ends SIGNOFF PASS with 26 checks passed (run
+`dmw_tile-timing-eco`, flow of commit 872687e): a timing ECO stage on the
+routed tile now repairs hold with a 6 ps margin and slew with 10% on its
+extracted wires, using only cells that keep their place, which took hold
+from -2.5 ps to +4.4 ps at SS and +3.9 ps at FF and cleared the four
+slew pins. Its setup is +182.1 ps at SS, its static drop 0.31%, and
+routing, DRC and LVS pass. The top is not signed off: its routed trial of
+the one-beat RTL ended SIGNOFF FAIL, and the flow's own detailed routing
+of the two-beat top is described below.
 
 The top's detailed routing had not converged with the one-beat
 broadcast: 19,020 markers after seven passes of 19 to 26 minutes (run
@@ -73,8 +72,8 @@ unrepaired. Long wires leave the spine over the tiles on M6 and M7.
 
 ![Routed dmw_tile: pins on the south edge, two pairs of M5 straps, rails joined to the ring](doc/images/dmw_tile_routed.png)
 
-The routed tile of run `dmw_tile-signoff-eco` (flow of commit bc860f2,
-one-beat broadcast, 856 pins).
+The routed tile of run `dmw_tile-timing-eco` (flow of commit 872687e,
+two-beat broadcast, 606 pins), drawn by `make tile-image`.
 
 ## Targets and results
 
@@ -86,27 +85,27 @@ one-beat broadcast, 856 pins).
 | results against the model | bit for bit | ten runs pass, every tag once | `signoff run --only bench`, CI on b09a068 |
 | coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, CI on b09a068 |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; tile 29 of 30 and 19 of 20; every survivor traced as equivalent (Verification, section Mutants) | `signoff run --only mutants`, CI on b09a068 |
-| tile size | about 24,000 cells | 13,094 synthesized, 15,209 placed and routed | `dmw_tile-signoff-beats` |
+| tile size | about 24,000 cells | 13,094 synthesized, 15,209 placed and routed | `dmw_tile-timing-eco` |
 | top size | about 16,000 cells (limit 48,000) | 63,591 synthesized, 69,679 placed with 4,671 bus repeaters, 76,670 after the tree; sign-off counted 60,330 on the routed trial of the one-beat RTL, buffers and ties aside | `dmw_top-bcast-beats`; `dmw_top-trial-signoff` |
-| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | +182.5 ps setup at SS on the routed tile, sign-off (one beat: +164.0 ps) | `dmw_tile-signoff-beats`; `dmw_tile-signoff-eco`, bc860f2 |
+| clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | met: +182.1 ps setup at SS on the routed tile, sign-off | `dmw_tile-timing-eco`, 872687e |
 | clock, top | as above | on the global routes of the flow -81.2 ps at SS after slew repair and +4.6 ps after timing repair (one beat: -424.2 ps before repair, c58b9d2); -510.0 ps at SS on the routed trial of the one-beat RTL (sign-off, 1,693 endpoints) | `dmw_top-bcast-beats`; `dmw_top-place-spread`, c58b9d2; `dmw_top-trial-signoff` |
 | clock, top after the tree | met after repair | setup +6.8 ps SS, hold +10.0 ps FF, 5,367 hold buffers (one beat: +0.9 ps, +10.0 ps, 5,334) | `dmw_top-bcast-beats`; `dmw_top-place-spread`, c58b9d2 |
-| hold at FF | met | tile -2.4 ps at FF and -2.5 ps at SS at three broadcast inputs (sign-off); top +10.0 ps after the tree and +0.5 ps on the global routes after repair; on the routed trial of the one-beat RTL -50.1 ps at an input port (sign-off) and -26.4 ps at FF flat | `dmw_tile-signoff-beats`, `dmw_top-bcast-beats`, `dmw_top-trial-signoff` |
+| hold at FF | met | tile met: +3.9 ps at FF and +4.4 ps at SS (sign-off; -2.4 ps and -2.5 ps before the timing ECO); top +10.0 ps after the tree and +0.5 ps on the global routes after repair; on the routed trial of the one-beat RTL -50.1 ps at an input port (sign-off) and -26.4 ps at FF flat | `dmw_tile-timing-eco`, `dmw_tile-signoff-beats`, `dmw_top-bcast-beats`, `dmw_top-trial-signoff` |
 | uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | CI on 6419249 |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
 | skew | 100 ps across top and tiles | after the tree 58.7 ps SS and 42.2 ps FF over the top's flops, the tile flops (pin plus the routed view's insertion) and the SRAM clock pins; 77.6 ps SS and 56.5 ps FF on the global routes after repair, u_heights.u_half0 48.3 ps after the top mean; flat on the routed trial of the one-beat RTL 164.0 ps SS and 121.2 ps FF | `dmw_top-bcast-beats`; `check-skew` on `dmw_top-trial-signoff` |
 | SLVT share | at most 35% | tile 0.6%; top 6.4% after the tree | floorplan check, `dmw_top-bcast-beats` |
-| utilization | tile 58%, top 52% | tile 68.3% routed (sign-off); top 47.4% placed, under the check's 49% floor, and 51.5% after the tree, which passes | sign-off of `dmw_tile-signoff-beats`; floorplan check on `dmw_top-bcast-beats` |
+| utilization | tile 58%, top 52% | tile 68.3% routed (sign-off); top 47.4% placed, under the check's 49% floor, and 51.5% after the tree, which passes | sign-off of `dmw_tile-timing-eco`; floorplan check on `dmw_top-bcast-beats` |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
 | outline | about 2:1 | 426.384 x 218.16 um, 93,020 um2, 1.95:1, fixed at RTL freeze | floorplan |
 | keep-out | 80 x 80 um, north-east | clear, blocked, M1 to M4 obstructed | floorplan check |
 | pin sides | west, east, south | as planned | floorplan check |
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats` |
-| layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff` |
-| tile routing | no marker | none after the clean-up and sign-off ECO stages; routing, DRC and LVS pass | `dmw_tile-signoff-beats` |
+| layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-timing-eco`, `dmw_top-trial-signoff` |
+| tile routing | no marker | none after the clean-up, sign-off ECO and timing ECO stages; routing, DRC and LVS pass | `dmw_tile-timing-eco` |
 | top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; 71,250 and 34,992 markers after the first two passes of its detailed routing, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
-| scan shift | every chain shifts | tile 2 of 2 (962 flops each) on the final netlist of the two-beat tile of run `dmw_tile-signoff-beats`; top 45 of 45 on the routed trial's final netlist of the one-beat RTL with the tile's | `check-scan-shift` tile part on `dmw_tile-signoff-beats` and on `dmw_top-trial-signoff` |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (sign-off; one beat 0.41%); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-signoff-beats`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
+| scan shift | every chain shifts | tile 2 of 2 (962 flops each) on the final netlist of the two-beat tile of run `dmw_tile-timing-eco`; top 45 of 45 on the routed trial's final netlist of the one-beat RTL with the tile's | `check-scan-shift` tile part on `dmw_tile-timing-eco` and on `dmw_top-trial-signoff` |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (sign-off); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-timing-eco`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial of the one-beat RTL stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
 | four-state after reset | no control output unknown | passes on the RTL and on the routed trial's final netlists of the one-beat RTL | `check-four-state` on `dmw_top-trial-signoff` |
 
@@ -130,9 +129,10 @@ Closed:
   (Verification, section Mutants);
 - constraints by mode for both levels, the tile's and the top's flow through
   placement, scan swap and stitching, the floorplan check and CI;
-- the tile's flow to GDS from an empty build folder, with routing, DRC,
-  LVS, IR drop and 21 more sign-off checks passing (run
-  `dmw_tile-signoff-beats`);
+- the tile: its flow to GDS from an empty build folder and SIGNOFF PASS
+  with 26 checks, after a timing ECO stage on the routed tile that repairs
+  hold and slew with cells that keep their place (run
+  `dmw_tile-timing-eco`);
 - the top's buses: each broadcast and dispatch bit is one chain of
   repeaters, one a column, so 519 bus wires cross any point of the spine
   (runs `dmw_top-grt-bus`, `dmw_top-bcast-beats`);
@@ -152,11 +152,6 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- the tile's hold and slew: hold misses by 2.5 ps at SS at three
-  broadcast inputs of the high half, and four pins exceed the slew limit
-  by up to 17.6 ps, an input buffer's input and a hold buffer's output
-  (run `dmw_tile-signoff-beats`); the one-beat tile had passed with
-  +2.9 ps of hold;
 - the top's detailed routing: the flow's own global route left 71,250
   markers after the first pass and 34,992 after the second, and was still routing at this landing
   (run `dmw_top-bcast-beats`); an early run of the two-beat RTL fell to 6,979
