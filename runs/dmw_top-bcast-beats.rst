@@ -150,15 +150,76 @@ input buffer's input and a hold buffer's output. Both need a margin in
 the tile's own repair, which reruns its routing, and were not mended in
 this landing.
 
+The tile's hold and slew misses were then repaired by a timing ECO stage
+on the routed tile, which ends SIGNOFF PASS (run ``dmw_tile-timing-eco``).
+Its timing views differ from the ones this top was built with at the
+input pins whose buffers became delay cells. The top's clock tree stage,
+run again from the saved placement with the new views (4 threads), wrote
+a database and SDC byte for byte equal to this run's.
+
+Detailed routing of the flow's global route
+-------------------------------------------
+
+The flow's own global route was routed in detail with the flow's
+settings. A first run with 12 threads left 71,250 markers after its
+first pass in 16 minutes and 34,992 after its second, and ended with its
+session. A second run from the saved global route, with 11 threads
+(``make top-route TOP_ROUTE_CORES=11``), gave the same counts for the
+first two passes:
+
+====== ========== ============ ====== ========== ============
+pass   markers    minutes      pass   markers    minutes
+====== ========== ============ ====== ========== ============
+1      71,250     17.1         11     2,776      7.0
+2      34,992     16.4         12     1,990      11.2
+3      36,290     11.8         13     1,570      10.4
+4      13,827     8.8          14     1,329      10.6
+5      9,622      6.3          15     914        11.1
+6      8,221      5.5          16     789        14.1
+7      7,151      5.9          17     720        11.5
+8      6,571      6.9          18     723        6.9
+9      5,767      6.4          19     645        12.9
+10     4,575      5.2          20     569        11.7
+====== ========== ============ ====== ========== ============
+
+Later passes:
+
+====== ========== ============
+pass   markers    minutes
+====== ========== ============
+21     541        12.4
+22     518        10.7
+23     474        9.7
+24     472        56.0
+25     456        9.5
+26     456        4.7
+27     453        12.6
+====== ========== ============
+
+The run was still routing its twenty-eighth pass at this landing. The twenty-fourth pass alone took 56 minutes, for two markers.
+
+The router's report after the twentieth pass puts 529 of its 541 markers
+in one corner of the front band, x 20 to 80 um and y 80 to 140 um, and
+255 of them in a strip 4 to 7 um east of the queue SRAM's pin face
+(x 37 to 40 um, y 121 to 137 um), where that face meets the lower corner
+of the height SRAM ``u_heights.u_half1``. They are end-of-line keep-outs,
+shorts and spacing on M2 to M5 (``Lef58EolKeepOut`` 245, ``Short`` 102),
+and VDD and VSS are the nets most named (58). All three SRAMs face east
+with their pins on M4, and the macros ask 50 ps of hold on their inputs,
+which repair meets with delay cells on those nets. The global route
+shows no overflow there, so this crowding is below its resolution. A
+keep-out strip for cells along the SRAMs' pin faces is the next change
+to try; it needs the top to be built again from its floorplan.
+
+From the twelfth pass on, a pass takes 5 to 14 minutes (the
+twenty-fourth 56) with about two of the 11 threads busy (21 to 24 minutes of processor time a pass), so
+the last passes gain little from the thread count. Whether the router
+should stop earlier and leave more to the clean-up stage has not been
+tried.
+
 What is still open
 ------------------
 
-The tile's hold and slew misses above.
-
-The flow's own global route was then routed in detail with the flow's
-settings and 12 threads. Its first pass left 71,250 markers in 16
-minutes and its second 34,992 in about 11, and the run was still routing when this record was written.
-At the early run's rate the flow's 32 passes take about six hours with 8 threads.
-Hold after routing is not known, and its margin on the global routes is
-only 0.5 ps. The route
-stage now runs with 12 threads of its own (``TOP_ROUTE_CORES``).
+Hold after routing is not known yet, and its margin on the global routes
+is only 0.5 ps. The route stage runs with 12 threads of its own
+(``TOP_ROUTE_CORES``); this run used 11, beside the tile's ECO on 4.

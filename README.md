@@ -45,9 +45,19 @@ through global routing with no overflow after 8 rounds in 4 minutes, and
 its repair on the global routes' parasitics takes setup from -81.2 ps to
 +4.6 ps at SS, with hold at +0.5 ps at FF and skew 77.6 ps at SS (run
 `dmw_top-bcast-beats`; 143.0 ps with one beat, before repair). Detailed
-routing of the flow's own global route with 12 threads left 71,250
-markers after its first pass in 16 minutes and 34,992 after the second,
-and was still running at this landing (run `dmw_top-bcast-beats`).
+routing of the flow's own global route, run again from the saved global
+route with 11 threads, went from 71,250 markers after the first pass to
+2,776 after the eleventh and 453 after the twenty-seventh (run
+`dmw_top-bcast-beats`); from the twelfth pass on a pass takes 5 to 14
+minutes (the twenty-fourth 56) with about two threads busy, and the
+last markers crowd a strip of the front band 4 to 7 um east of the
+queue SRAM's pin face. It was still routing at this landing, ahead of
+the clean-up stage, the final report and the top's sign-off run. The
+top's clock tree stage,
+run again with the timing views of the ECO'd tile, wrote a database equal
+byte for byte to the one routed here, and its global route stage the
+same placement, netlist and guides, so this route serves the signed-off
+tile too.
 
 The routed trial of the one-beat RTL, two passes of detailed routing
 from a global route with 76 of overflow, was finished to GDS as it stands
@@ -61,8 +71,10 @@ spine's rails, which met M8 only every 41 um. The grid now has M5 pairs
 across the spine at the tiles' own strap columns and one more in the
 front band, which took a vectorless analysis of the placed top from
 59.7 mV to 14.2 mV of drop. The figures below name the run and commit
-that made them. This landing's flow figures come from commit 19e5dc9,
-which differs from the landed commit only in its documents and records.
+that made them. The tile's flow figures come from commit 872687e and the
+top's from commit 19e5dc9; the top's flow has not changed since, and the
+later commits change only the tile's timing ECO stage, documents and
+records.
 
 ![Routed trial of dmw_top: the spine and front band between the tiles, wires of every layer, 96,301 routing markers unrepaired](doc/images/dmw_top_routed_trial.png)
 
@@ -79,12 +91,12 @@ two-beat broadcast, 606 pins), drawn by `make tile-image`.
 
 | item | specification | measured | run, commit |
 |---|---|---|---|
-| tiles | 12 to 16 | 16 | bench `workload`, CI on b09a068 |
-| batch rate | one 16-ray batch per 32 cycles | 31.9 cycles a batch | bench `workload`, CI on b09a068 |
-| step rate | 16 steps a cycle | 16 (PEAK), mean 6.30 | bench `workload`, CI on b09a068 |
-| results against the model | bit for bit | ten runs pass, every tag once | `signoff run --only bench`, CI on b09a068 |
-| coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, CI on b09a068 |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; tile 29 of 30 and 19 of 20; every survivor traced as equivalent (Verification, section Mutants) | `signoff run --only mutants`, CI on b09a068 |
+| tiles | 12 to 16 | 16 | bench `workload`, CI on e2cef75 |
+| batch rate | one 16-ray batch per 32 cycles | 31.9 cycles a batch | bench `workload`, CI on e2cef75 |
+| step rate | 16 steps a cycle | 16 (PEAK), mean 6.30 | bench `workload`, CI on e2cef75 |
+| results against the model | bit for bit | ten runs pass, every tag once | `signoff run --only bench`, CI on e2cef75 |
+| coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, CI on e2cef75 |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; tile 29 of 30 and 19 of 20; every survivor traced as equivalent (Verification, section Mutants) | `signoff run --only mutants`, CI on e2cef75 |
 | tile size | about 24,000 cells | 13,094 synthesized, 15,209 placed and routed | `dmw_tile-timing-eco` |
 | top size | about 16,000 cells (limit 48,000) | 63,591 synthesized, 69,679 placed with 4,671 bus repeaters, 76,670 after the tree; sign-off counted 60,330 on the routed trial of the one-beat RTL, buffers and ties aside | `dmw_top-bcast-beats`; `dmw_top-trial-signoff` |
 | clock, tile | 850 MHz at SS, placed WNS no worse than -59 ps | met: +182.1 ps setup at SS on the routed tile, sign-off | `dmw_tile-timing-eco`, 872687e |
@@ -103,7 +115,7 @@ two-beat broadcast, 606 pins), drawn by `make tile-image`.
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats` |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile routed on M2 to M5, routing check passes; the routed trial top on M2 to M7, whose routing check fails on its markers | `dmw_tile-timing-eco`, `dmw_top-trial-signoff` |
 | tile routing | no marker | none after the clean-up, sign-off ECO and timing ECO stages; routing, DRC and LVS pass | `dmw_tile-timing-eco` |
-| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; 71,250 and 34,992 markers after the first two passes of its detailed routing, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
+| top routing | no overflow | met: no overflow after 8 rounds on the flow's global route with the broadcast in two beats, and after repair; detailed routing 71,250 markers after the first pass, 2,776 after the eleventh and 453 after the twenty-seventh, still running at this landing; an early run of the two-beat RTL fell from 77,448 markers after the first pass to 3,893 after the eleventh (one beat: 118,750 and 19,020 after the seventh) | `dmw_top-bcast-beats`, `dmw_top-bcast-beats-early`, `dmw_top-route-passes` |
 | scan shift | every chain shifts | tile 2 of 2 (962 flops each) on the final netlist of the two-beat tile of run `dmw_tile-timing-eco`; top 45 of 45 on the routed trial's final netlist of the one-beat RTL with the tile's | `check-scan-shift` tile part on `dmw_tile-timing-eco` and on `dmw_top-trial-signoff` |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (sign-off); top 7.14% VDD and 6.75% VSS on the routed trial (sign-off); with the spine grid a vectorless analysis of the placed top fell from 59.7 mV to 14.2 mV | `dmw_tile-timing-eco`, `dmw_top-trial-signoff`, `dmw_top-grid-spine` |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; on the routed trial of the one-beat RTL stall paths meet by 228.9 ps, spine-to-tile setup misses by 512.2 ps at SS | `check-flat-timing` on `dmw_top-trial-signoff` |
@@ -153,8 +165,11 @@ Closed:
 Open, each listed in `signoff/pending`:
 
 - the top's detailed routing: the flow's own global route left 71,250
-  markers after the first pass and 34,992 after the second, and was still routing at this landing
-  (run `dmw_top-bcast-beats`); an early run of the two-beat RTL fell to 6,979
+  markers after the first pass and 453 after the twenty-seventh, and was
+  still routing at this landing; 529 of the 541 markers after the
+  twentieth pass lie in the front band beside the SRAMs' pin faces, 255 of
+  them in a strip 4 to 7 um east of the queue SRAM's (run
+  `dmw_top-bcast-beats`); an early run of the two-beat RTL fell to 6,979
   markers after seven passes and 3,893 after eleven (run
   `dmw_top-bcast-beats-early`), against 19,020 after seven with one beat;
 - the top's timing on routed wires: on the global routes of the flow after repair, setup +4.6 ps at SS and hold +0.5 ps at FF, under the 10 ps that hold repair keeps, and skew 77.6 ps at SS (run `dmw_top-bcast-beats`); setup -510.0 ps at SS
@@ -186,7 +201,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (23 minutes from a clean clone of f503e8a on this machine with an empty HOME and 4 threads beside other runs; 16.3 minutes with 12 threads): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | the test command that CI runs (17.6 minutes from a clean clone of e2cef75 on this machine with an empty HOME and 4 threads beside other runs; 16.3 minutes with 12 threads on an earlier commit): model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
 | `make bench` | builds the bench with Verilator and runs its ten runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -195,7 +210,7 @@ platform, Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 | `make tile-route`, `make tile-final`, `make tile-signoff` | the tile's routing with its clean-up and ECO stages, its GDS, and its sign-off run |
 | `make top-route-probe` | five rounds of global routing on the placed top, to judge a floorplan |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks, outside CI; it goes on past a failing run and ends with an error if any failed |
-| `make checks`, `make check-selftests` | flat timing, clock skew, scan shift and four-state run on the final databases, and their self-tests (`doc/checks.rst`) |
+| `make checks`, `make check-selftests` | flat timing, clock skew, scan shift and four-state run on the final databases, and their self-tests (Own checks document) |
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
 on a machine where results should outlive the checkout.
