@@ -28,6 +28,7 @@ module dmw_batcher #(
   output wire [NUM_TILES-1:0] dispatch_tile,
   output wire                 start,
   input  wire [NUM_TILES-1:0] result_taken,
+  input  wire                 draining,
   output wire                 batch_event
 );
 
@@ -80,8 +81,11 @@ module dmw_batcher #(
     .grant   (next_tile)
   );
 
-  // Start once every tile has handed over its last result
-  wire begin_batch = start_pending & ~(|outstanding) & ~stall;
+  // Start once every tile has handed over its last result to a spine
+  // register, and every result of the batch before that has been granted
+  // out of the spine registers, so that the spine holds results of at most
+  // two batches and the collector can grant the older one first
+  wire begin_batch = start_pending & ~(|outstanding) & ~draining & ~stall;
 
   // Count the enabled tiles
   wire [15:0] enable_wide = enable;

@@ -11,6 +11,8 @@ module dmw_collect #(
   input  wire [NUM_TILES*72-1:0] tile_res_data,
   output wire [NUM_TILES-1:0]    tile_res_ack,
   output wire [NUM_TILES-1:0]    result_taken,
+  input  wire                    start,
+  output wire                    draining,
   output wire                    result_valid,
   input  wire                    result_ready,
   output wire [71:0]             result_data,
@@ -65,13 +67,25 @@ module dmw_collect #(
     end
   endgenerate
 
+  // Grant the previous batch's results first
+  // Every result taken into a spine register belongs to the batch started
+  // last, since a batch starts only once every result of the one before is
+  // in a spine register. One cycle after a start, the registers still held
+  // are marked as the previous batch's, and only they are granted until
+  // none is left. The batcher starts no further batch before then, so the
+  // spine holds results of at most two batches.
+  reg  [NUM_TILES-1:0] previous;
+  reg                  previous_left;
+  reg                  start_seen;
+  wire [NUM_TILES-1:0] request = previous_left ? previous : held;
+
   // Grant round-robin from the tile after the last grant
   reg  [NUM_TILES-1:0] after_last;
   wire [NUM_TILES-1:0] grant_any;
   wire [NUM_TILES-1:0] grant = grant_any & {NUM_TILES{~stall_here}};
 
   dmw_find_wrap #(.WIDTH(NUM_TILES)) u_arbiter (
-    .request    (held),
+    .request    (request),
     .start_mask (after_last),
     .grant      (grant_any),
     .found      ()
@@ -207,6 +221,8 @@ module dmw_collect #(
   // Acknowledge only into an empty register and never during a stall
   wire [NUM_TILES-1:0] held_next = take | (held & ~grant);
 
+  wire [NUM_TILES-1:0] previous_next = start_seen ? (held & ~grant) : (previous & ~grant);
+
   reg                 event_reg;
   reg [NUM_TILES-1:0] taken;
 
@@ -220,6 +236,9 @@ module dmw_collect #(
       event_reg <= 1'b0;
       fill_pointer <= 1'b0;
       taken <= {NUM_TILES{1'b0}};
+      previous <= {NUM_TILES{1'b0}};
+      previous_left <= 1'b0;
+      start_seen <= 1'b0;
     end else begin
       held <= held_next;
       ack <= ~held_next & {NUM_TILES{~stall_next}};
@@ -228,6 +247,9 @@ module dmw_collect #(
       event_reg <= leaving;
       fill_pointer <= fill_pointer ^ pop;
       taken <= take;
+      start_seen <= start;
+      previous <= previous_next;
+      previous_left <= |previous_next;
       if (|grant) begin
         after_last <= ~((grant << 1) - 1'b1);
       end
@@ -236,6 +258,7 @@ module dmw_collect #(
 
   assign tile_res_ack = ack;
   assign result_taken = taken;
+  assign draining = previous_left;
   assign result_valid = port_valid;
   assign stall = stall_copy;
   assign result_event = event_reg;

@@ -260,6 +260,7 @@ module dmw_top #(
   wire [NUM_TILES-1:0] dispatch_tile;
   wire                 start;
   wire [NUM_TILES-1:0] result_taken;
+  wire                 draining;
 
   dmw_batcher #(.NUM_TILES(NUM_TILES)) u_batcher (
     .clk             (clk),
@@ -287,6 +288,7 @@ module dmw_top #(
     .dispatch_tile   (dispatch_tile),
     .start           (start),
     .result_taken    (result_taken),
+    .draining        (draining),
     .batch_event     (batch_event)
   );
 
@@ -334,6 +336,8 @@ module dmw_top #(
     .tile_res_data  (tile_res_data),
     .tile_res_ack   (tile_res_ack),
     .result_taken   (result_taken),
+    .start          (start),
+    .draining       (draining),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_data    (result_data),
