@@ -20,9 +20,13 @@ set_timing_derate -late -net_delay 1.05
 
 # SRAM derates
 # The SRAMs have a typical view only, which serves every corner, so their
-# arcs are derated by 10% instead of 5%.
+# arcs are derated by 10% instead of 5%. Timing checks take a derate of
+# their own, and both sides get a factor above 1, since an early factor
+# below 1 would shorten the hold time.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_*]
 
 # Hold scan_en low at sign-off only. The flow leaves it free so that the
 # shift paths between scan flops get hold repair too.
