@@ -39,9 +39,9 @@ TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/post_pd
 TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/global_placed.tcl flow/top/spine_stages.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/bus_repeaters.tcl \
 	flow/top/bus_columns.tcl flow/top/detail_place.tcl flow/top/place.tcl
 TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
-	flow/top/clock_figures.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
+	flow/top/clock_figures.tcl flow/top/row_moves.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/stack_tracks.tcl flow/top/route_repair.tcl flow/top/route_report.tcl flow/top/clock_figures.tcl \
-	flow/top/tile_tracks.tcl
+	flow/top/tile_tracks.tcl flow/top/row_moves.tcl
 TOP_DRT_INPUTS := $(FLOW_HOME)/scripts/detail_route.tcl
 TOP_ECO_INPUTS := flow/tile/timing_eco_extract.tcl flow/top/timing_eco.tcl
 TOP_FINAL_INPUTS := flow/top/final_rc.tcl flow/top/final_figures.tcl flow/top/clock_figures.tcl

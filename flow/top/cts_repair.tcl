@@ -1,6 +1,7 @@
 # Control top repair after the clock tree
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] row_moves.tcl]
 
 # Read the constraints again on the built tree
 # Port delays count from the mean clock arrival at the registers, which is
@@ -12,8 +13,11 @@ estimate_parasitics -placement
 # Buffer the nets that the tree changed
 # Each copy of a clock gate loads its enable and test enable, so the
 # enable nets now reach across the die, which left one gate's enable
-# 1.1 ns slower than before the split.
-repair_design_helper
+# 1.1 ns slower than before the split. Wires over 80 um get their buffers
+# here already, on the placement's estimates, because the same repair on
+# the global routes took 57 minutes for 5,162 buffers (run
+# dmw_top-closure).
+repair_design -max_wire_length 80 -verbose
 
 # Free the RVT delay cells for hold
 # The platform's *xp* pattern bars the HB delay cells, which fix hold with
@@ -32,6 +36,7 @@ set_false_path -setup -from [get_ports scan_en]
 # Repair setup and hold at both corners
 repair_timing_helper
 unset_path_exceptions -setup -from [get_ports scan_en]
+move_onto_rows "cts repair"
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,7 @@
 # Control top repair on the global routes
 
+source [file join [file dirname [info script]] row_moves.tcl]
+
 # Leave scan enable out of setup repair
 # As after the tree, the shift mode's period gives its tree the time.
 set_false_path -setup -from [get_ports scan_en]
@@ -37,10 +39,9 @@ unset_path_exceptions -hold -from [all_registers]
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 
 # Legalize with the placement stage's reach
-# Repair puts buffers of long nets over the tiles, up to 45 um from the
-# nearest row, which the default reach of 27 um cannot bring back
-# (DPL-0036 on three of them). The placement stage's setting is not
-# passed to this stage.
+# The cells that repair put off the rows are moved onto the nearest row
+# first. The placement stage's reach is not passed to this stage.
+move_onto_rows "route repair"
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::global_route_congestion_report
@@ -54,6 +55,7 @@ global_route -start_incremental
 set_false_path -setup -from [get_ports scan_en]
 repair_timing_helper
 unset_path_exceptions -setup -from [get_ports scan_en]
+move_onto_rows "route repair, second round"
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::global_route_congestion_report
