@@ -261,7 +261,8 @@ specification's floorplan, the obstructions to the level's routing
 layers (the top's M1 to M4 open over the keep-out only), and each port's
 setup, hold and latest clock to output at SS and FF to within 1% or 2 ps
 of flat timing of the hand-off netlists with their SPEF under the same
-budgets. ``CHECK_VIEWS_DIR`` points it at a folder of committed views.
+budgets. ``CHECK_VIEWS_DIR`` points it at any other folder that holds a
+level's LEF and models.
 
 The models carry neither the 5% derate nor an output's earliest change,
 which the check prints beside each port without judging them (up to

@@ -197,8 +197,8 @@ reset            clock        rule
 The two resets need no order between them, and either may come alone.
 After ``rst_n``, ``ray_ready`` stays low until the ring stop has sent the
 enable mask and timeout again and they have landed, and ``height_ready``
-rises in the first cycle after the reset ends. The interface document
-gives what each reset alone clears.
+rises at the fourth ``clk`` edge after ``rst_n`` rises. The interface
+document gives what each reset alone clears.
 
 Ring
 ----
@@ -267,9 +267,8 @@ file                            content
 =============================== ===========================================================
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
-The LEF and the slow and fast models of the top are also committed under
-``views/``, and sign-off holds them equal to the ones that the flow
-builds.
+The views are not committed, and sign-off does not compare them. Their
+check is ``make check-views`` (below).
 
 The timing models were written from the functional constraints with
 ``scan_en`` left free, so they carry the arcs of the scan ports as well.
@@ -334,10 +333,12 @@ Checking the views
 
     ``CHECK_VIEWS_LEVELS`` and ``CHECK_VIEWS_CORNERS`` choose the levels
     (``dmw_tile dmw_top``) and corners (``slow fast``, and ``typical`` if
-    you add it). ``CHECK_VIEWS_DIR`` names a folder that holds the LEF
-    and models of one level in place of ``build/views``, so that
-    ``make check-views CHECK_VIEWS_LEVELS=dmw_top CHECK_VIEWS_DIR=views``
-    checks the committed views.
+    you add it). ``CHECK_VIEWS_DIR`` names any folder that holds the LEF
+    and models of one level, which the check then reads in place of those
+    under ``build/views``, so that, for example,
+    ``make check-views CHECK_VIEWS_LEVELS=dmw_top CHECK_VIEWS_DIR=DIR``
+    checks a copy of the top's views kept in ``DIR``. The netlists and
+    SPEF always come from ``build/views``.
     ``make check-views-selftest`` moves the tile's ``res_valid`` pin to
     the north edge and adds 50 ps to one setup arc of its slow model, and
     the check must name both.

@@ -40,7 +40,9 @@ A ray moves in a cycle where ``ray_valid`` and ``ray_ready`` are both high.
 ``ray_ready`` comes from a flop. The block sustains one ray every two cycles.
 ``ray_ready`` may fall while the set-up unit or the queue is full, while a
 height write to the same sub-triangle waits (see below), and from a reset
-until the configuration has landed.
+until the configuration has landed. The sender may lower ``ray_valid`` or
+change ``ray_data`` before the ray has moved, because the block acts on them
+only in the cycle of the transfer.
 
 Every accepted ray gives exactly one result, unless a compute reset
 (``rst_n``) comes before the result has left. Such rays give no result.
@@ -60,7 +62,8 @@ port              dir    description
 A write moves in a cycle where ``height_valid`` and ``height_ready`` are both
 high. ``height_ready`` comes from a flop. It is low while one accepted write
 still waits for the memory, and the block takes at most one write every
-three cycles.
+three cycles. As on the ray input, the sender may lower ``height_valid`` or
+change ``height_addr`` and ``height_data`` before the write has moved.
 
 Order of rays and height writes
     A ray sees exactly the height writes accepted before it. A write accepted
@@ -82,6 +85,20 @@ that is still held, so after a compute reset you write again any
 sub-triangle written shortly before it. Before its first write a
 sub-triangle's heights are unknown, and a ray for it has an unknown result.
 
+Batches
+-------
+
+Rays that share a sub-triangle are walked together, in batches of at most
+one ray for each enabled tile. When a ray finds the queue empty, a second
+ray for the same sub-triangle joins its batch if it is accepted up to 52
+cycles after the first (53 on some phases of set-up, which takes a ray
+every second cycle), and never from 54 cycles on.
+
+No latency from a ray's acceptance to its result is promised beyond the
+order of batches. Because every batch takes the oldest queued ray, a ray
+waits at most one batch for each ray queued ahead of it, while
+``result_ready`` stays high and ENABLE is not zero.
+
 Result
 ------
 
@@ -98,11 +115,13 @@ high. ``result_valid`` stays high and ``result_data`` stays unchanged until the
 result moves. ``result_ready`` may stay low for any time. The block then
 stops taking rays once its internal buffers are full and loses nothing.
 
-Results leave in no fixed order, so match them to rays by tag. The rays of
-one batch return as their tiles finish, and the collector serves tiles
-round-robin. A batch starts only after every result of the previous batch
-has left its tile, so results of different batches never overtake one
-another.
+The results of one batch leave in no fixed order, so match them to rays by
+tag. The rays of a batch return as their tiles finish, and the collector
+serves tiles round-robin. It grants every result of the previous batch from
+the spine registers before any result of the batch started last. A batch
+starts only once every result of the previous batch has left its tile and
+the batch before that has left the spine registers, so results of different
+batches leave in batch order.
 
 Ring
 ----
@@ -119,11 +138,8 @@ port                  dir    description
 The ring has no back pressure. Every packet that arrives leaves exactly two
 ``ring_clk`` cycles later, changed as the table below says, so packets keep
 their order. While the ring domain is in reset, ``ring_out_valid`` is low and
-arriving packets are dropped. Because ``ring_rst_n`` passes through a
-two-flop synchronizer, the ring domain leaves reset one ``ring_clk`` edge
-after the pin rises. A packet sampled on the first ``ring_clk`` edge after
-``ring_rst_n`` rises is therefore still dropped, and one sampled on the
-second edge, the first cycle after the reset ends, is handled normally.
+arriving packets are dropped. Section Resets gives the first packet that is
+handled after the reset.
 
 ======== ======= ==============================================================
 bits     field   meaning
@@ -166,56 +182,64 @@ domain and clear on a compute reset only.
 Counter reads
     A ring read is answered from a copy in the ring domain, which the compute
     domain refreshes continuously. Each refresh captures every counter on the
-    same ``clk`` edge, so two counters read from one refresh agree, and
-    CYCLES dates the others. A refresh is captured in the ring domain every
-    three ``ring_clk`` cycles, and the value read is less than
-    ``6 Tr - 2 Tc`` old (57.6 ns), or ``6 Tr + Tc`` (62 ns) just after a
-    compute reset, with ``Tr`` and ``Tc`` the two clock periods. After a
+    same ``clk`` edge, so two counters read from one refresh agree. A
+    refresh whose CYCLES reads ``n`` counts every event up to the
+    ``(n + 1)``\ th ``clk`` edge after ``rst_n`` rises. A refresh is captured
+    in the ring domain every three ``ring_clk`` cycles. Its age, from that
+    ``clk`` edge to the ``ring_clk`` edge that samples the read packet, is
+    less than ``6 Tr - 2 Tc`` (57.6 ns), or ``6 Tr + Tc`` (62 ns) just after
+    a compute reset, with ``Tr`` and ``Tc`` the two clock periods. After a
     reset of either domain the copy reads zero, with STATUS bit 0 set, until
-    the first refresh, at most 5 ``ring_clk`` cycles after the notice of the
-    reset has been acknowledged.
+    the first refresh. Bit 0 reads clear within 12 ``ring_clk`` cycles after
+    the reset ends, or after the later one when both domains were reset.
 
 Configuration writes
     ENABLE and TIMEOUT live in the ring domain and are copied to the compute
     domain by a handshake. A write lands in the compute domain within
-    ``3 Tr + 3 Tc`` (34 ns) of leaving the ring stop, and STATUS bit 1 is
-    set until it does. When three or more writes come within about three
-    ``ring_clk`` cycles, the middle ones may never land, but the first and
-    the last always do, the last one last.
+    ``3 Tr + 3 Tc`` (34 ns) of leaving the ring stop. A read sampled on the
+    first ``ring_clk`` edge after the write packet returns STATUS bit 1 set,
+    and one sampled on the fifth edge or later returns it clear, unless a
+    later write or a reset keeps it set. When three or more writes come
+    within about three ``ring_clk`` cycles, the middle ones may never land,
+    but the first and the last always do, the last one last.
 
 Configuration during traffic
     The batcher samples ENABLE and TIMEOUT once for each batch, when it
     starts gathering the batch. A write therefore changes only batches
     gathered after it lands. A ray gathered before that uses the old values.
-    Disabled tiles receive no rays. With ENABLE zero no batch starts, rays
-    collect in the queue and ``ray_ready`` falls when it is full.
+    Disabled tiles receive no rays. With ENABLE zero no batch starts and
+    rays collect in the block, which then takes 86 rays before ``ray_ready``
+    stays low. They fill the queue, its staging buffer, set-up and the ray
+    input's buffers.
 
 Resets
 ------
 
 Compute reset alone (``rst_n``)
-    Every ray in the block is dropped, the counters clear, and
-    ``result_valid`` falls at the first ``clk`` edge that sees the
-    synchronized reset. ``ray_ready`` and ``height_ready`` are low during the
-    reset. ``height_ready`` rises in the first cycle after it. ``ray_ready``
-    rises once the ring stop has sent ENABLE and TIMEOUT again and they have
-    landed. The ring domain learns of the reset through a synchronizer and
-    acknowledges it, so a reset of three ``clk`` cycles is seen by both
-    domains. A ring read while the compute domain is in reset is answered at
-    its normal latency, from the cleared copy, with STATUS bit 0 set.
+    Every ray in the block is dropped and the counters clear. A ray, a
+    height write or a result sampled on the third ``clk`` edge after
+    ``rst_n`` falls still moves. The ray and the write are then dropped, and
+    the result counts as delivered. From that edge on, ``ray_ready``,
+    ``height_ready`` and ``result_valid`` are low. ``height_ready`` rises
+    again as the reset ends (see below). ``ray_ready`` rises once the ring
+    stop has sent ENABLE and TIMEOUT again and they have landed. A ring read
+    sampled on the fifth ``ring_clk`` edge after ``rst_n`` falls, or later,
+    is answered at its normal latency from the cleared copy, with STATUS
+    bit 0 set, even after a reset of only three ``clk`` cycles.
 
 Ring reset alone (``ring_rst_n``)
     ENABLE and TIMEOUT return to their reset values and are sent to the
     compute domain again. Rays in flight carry on with the values their batch
-    sampled. ``ray_ready`` is low from the moment the compute domain learns of
-    the reset until the values have landed. Counters keep counting. The ring
-    ports are idle during the reset, and a packet that arrives in the first
-    cycle after the synchronized reset ends is handled normally (see Ring).
+    sampled. ``ray_ready`` is low from at most four ``ring_clk`` cycles after
+    ``ring_rst_n`` falls until the values have landed. Counters keep
+    counting. The ring ports are idle during the reset.
 
-An access in the first cycle after either reset ends is handled normally: a
-ray or height write offered then waits only for its ready, and a ring packet
-is answered. A reset ends when its synchronized copy releases, two edges of
-its own clock after the pin rises.
+An access in the first cycle after either reset ends is handled normally.
+The ring reset ends at the first ``ring_clk`` edge after ``ring_rst_n``
+rises, so a packet sampled on that edge is dropped and one sampled on the
+second is handled. The compute reset ends at the fourth ``clk`` edge after
+``rst_n`` rises, where ``height_ready`` rises. A ray or height write offered
+earlier waits for its ready.
 
 Scan
 ----

@@ -261,8 +261,12 @@ tested no cell, and a ray with ``miss`` set still ends as a miss.
 
 A straight ray crosses at most 15 cells of a level-3 sub-triangle. Rounding of
 the crossings can add one more cell, usually a short vertex passage just
-before the exit, so a walk can test 16 cells. The reset timeout of 24 still
-ends no ordinary walk early.
+before the exit, and a ray whose entry distance comes from a saturated
+crossing can add another, so a walk can test 17 cells. One such ray has
+``ox`` 119607, ``oy`` 324975, ``dx`` 466 and ``dy`` -93035 as Q3.20
+integers, ``tmin`` -8.0 and ``tmax`` ``SATP``, which give ``te`` =
+-6841746. The reset timeout of 24
+still ends no ordinary walk early.
 
 Block structure
 ---------------
@@ -310,9 +314,11 @@ one.
    size limit is the number of enabled tiles.
 #. The batch is issued when the queue holds at least that many rays for
    ``S``, when 48 cycles have passed since gathering started, or at once when
-   the queue is full. The queue is a ring of 64 slots from which batches take
-   rays out of order, so it counts as full when the slot at its tail still
-   holds a ray, which can happen with fewer than 64 rays queued.
+   the queue is full. The queue is a ring of 64 slots from which batches
+   take rays out of order, so it counts as full when the slot at its tail
+   still holds a ray, which can happen with fewer than 64 rays queued. The
+   interface gives the wait as counted from a ray's acceptance (section
+   Batches).
 #. Issue waits until the previous batch has started, because until then
    that batch's block still waits in the tiles' idle buffers. Issue reads
    both height halves of ``S`` in one cycle. A batch read wins
@@ -320,9 +326,11 @@ one.
 #. The batcher then reads up to the size limit of records for ``S``, one a
    cycle, oldest first, and dispatches them to the enabled tiles in
    ascending tile order. The rays leave the queue as they are read.
-#. The batch starts when the block and every record have reached the tiles
-   and every tile has handed over the result of the previous batch. All
-   tiles see ``start`` in the same cycle.
+#. The batch starts when the block and every record have reached the tiles,
+   every tile has handed over the result of the previous batch to its spine
+   register, and the collector has granted every result of the batch before
+   that out of the spine registers. All tiles see ``start`` in the same
+   cycle.
 
 The queue's SRAM stands at the west edge, so the queue drives it from
 registers only, and its choice between a read and a write reads only
@@ -433,7 +441,11 @@ Result port
 
 The collector takes each tile's result into that tile's spine register,
 grants one full register a cycle round-robin, and writes the granted result
-into a seven-entry FIFO one cycle after the grant. The port is a pair of
+into a seven-entry FIFO one cycle after the grant. One cycle after a batch
+start, the registers that still hold results are marked as the previous
+batch's, and only they are granted until none is left. The spine
+therefore holds results of at most two batches, and results leave in
+batch order. The port is a pair of
 entries behind the FIFO, built so that ``result_ready`` reaches only a few
 flops, which are placed beside the result pins on the east edge together
 with the entries.
