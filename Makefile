@@ -112,8 +112,8 @@ ci-early: tile-ci
 # Every level is built to GDS from the saved stages, and each sign-off run
 # and own check goes on past a failing one, so that all misses are listed.
 # It runs outside CI and stops with an error when anything failed. The
-# hand-off views are written before the top's sign-off, which compares
-# the committed ones with them.
+# hand-off views are written into build/views and checked against flat
+# timing by check-views. None is committed, so sign-off compares none.
 .PHONY: signoff
 signoff:
 	status=0; \
