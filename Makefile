@@ -7,8 +7,8 @@ BUILD := build
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SIM_MODELS := tb/models/fakeram7_256x256.v tb/models/fakeram7_64x256.v tb/models/asap7_icg.v
-CASES := directed random heights distinct workload timeout stream rising ties order broadcast
-RUNS := directed random heights distinct stalls ring reset_clk reset_ring workload broadcast
+CASES := directed random heights distinct workload timeout stream rising ties order broadcast batches
+RUNS := directed random heights distinct stalls ring reset_clk reset_ring workload broadcast batch_order
 PERIOD_NS := 1.176
 
 .PHONY: all ci test model-test cases cases-check bench bench-build signoff-function signoff-early clean

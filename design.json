@@ -48,7 +48,8 @@
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=workload",
-      "+test=broadcast"
+      "+test=broadcast",
+      "+test=batch_order"
     ]
   },
   "spec": "doc/specification.rst",

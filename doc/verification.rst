@@ -4,10 +4,10 @@ Verification
 The bench drives ``dmw_top`` with the sixteen tiles from case files that
 the reference model writes into ``tests/cases/``, and checks every result
 against the model bit for bit. ``make bench`` builds it with Verilator and
-runs its ten runs (``+test=`` names ``directed``, ``random``, ``heights``,
+runs its eleven runs (``+test=`` names ``directed``, ``random``, ``heights``,
 ``distinct``, ``stalls``, ``ring``, ``reset_clk``, ``reset_ring``,
-``workload`` and ``broadcast``). The sign-off command runs the same bench for
-its bench, coverage and mutant checks.
+``workload``, ``broadcast`` and ``batch_order``). The sign-off command runs the
+same bench for its bench, coverage and mutant checks.
 
 Each ray's case word carries the model's result and its step count at the
 default TIMEOUT of 24 and at the file's alternate TIMEOUT. At every
@@ -36,6 +36,31 @@ back to seven. The walk of the last pair is sent in the drain at the end.
 If you change the FIFO's depth, the stall threshold or the number of port
 entries, change the bench's parked count with it, or the run no longer
 reaches these phases.
+
+The ``batch_order`` run checks that results of different batches never
+overtake one another (interface, section Result). Twelve times, on random
+sub-triangles from ``batches.mem``, it queues with every tile disabled
+three set-up misses on P, sixteen rays on X whose fifth walks six cells,
+a walk of three cells and a set-up miss on Y, and rays of other
+sub-triangles until ``ray_ready`` stays low. It then enables every tile,
+with ``result_ready`` high. X's walk ends after the collector's round-robin
+pointer has passed its tile, and it must still leave before both results of
+Y. The run ends with 400 rays in runs of one sub-triangle of up to 20 rays,
+with ``result_ready`` at random. Every run reaches the queue within the
+batcher's wait of 48 cycles, and no sub-triangle comes back within 96 rays,
+so every run is a batch, cut at the number of tiles. In both parts the bench
+fails when a result leaves before every result of an earlier batch, or when
+BATCHES differs from the number of batches that it derived.
+
+On the RTL of 67cde73, before the collector granted the previous batch's
+results first, the run fails. In 11 of the 12 repetitions the results left
+as three of P, fifteen of X, Y's set-up miss, X's walk and Y's walk. The
+first repetition, which starts with the pointer at its reset value, passed,
+and so did the runs at the end. The ``stalls`` and ``heights`` runs, which
+check the order of batches of fixed size, pass on that RTL. The input is
+built for sixteen tiles. On a copy of the bench built with twelve, X takes
+two batches and the run passes on both RTLs, so it does not reach the case
+there.
 
 Result port cases
 -----------------

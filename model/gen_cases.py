@@ -835,6 +835,78 @@ def broadcast():
     return stream
 
 
+# batches.mem
+
+ORDER_REPETITIONS = 12
+ORDER_SINGLES = 4
+ORDER_FILL_RUNS = 4
+ORDER_GROUP_RAYS = 400
+ORDER_GROUP_LARGEST = 20
+ORDER_RECENT_RAYS = 96
+
+
+def walks_cells(heights, cells):
+    def walks(ray):
+        rec = model.setup(ray)
+        if rec["miss"]:
+            return False
+        res = model.walk(rec, heights, 24)
+        return res["status"] != model.TIMEOUT and res["steps"] == cells
+    return walks
+
+
+def misses_in_setup(ray):
+    return model.setup(ray)["miss"] == 1
+
+
+def batches():
+    stream = new_stream("batches.mem")
+    generator = random.Random(1414)
+    fields = {}
+    for sub in range(256):
+        fields[sub] = terrain(generator, 0, 1500) if sub % 2 else noise(generator, 0, 600)
+        add_heights(stream, sub, fields[sub])
+
+    # Repeat three set-up misses on P, sixteen rays on X of which the fifth walks six cells,
+    # a walk of three cells and a set-up miss on Y, runs of sixteen on four other sub-triangles,
+    # which fill the block while every tile is disabled, and single rays on four more. The single
+    # rays are walked on tile 0, which leaves the collector's pointer at tile 1 for the next
+    # repetition. A gap opens each repetition.
+    for repetition in range(ORDER_REPETITIONS):
+        add_gap(stream, 1)
+        subs = generator.sample(range(256), 3 + ORDER_SINGLES + ORDER_FILL_RUNS)
+        first, second, third = subs[:3]
+        for count in range(3):
+            add_ray(stream, choose_ray(lambda: arbitrary_ray(generator, first), misses_in_setup))
+        for count in range(16):
+            if count == 4:
+                add_ray(stream, choose_ray(lambda: crossing_ray(generator, second), walks_cells(fields[second], 6),
+                                           tries=4000))
+            else:
+                add_ray(stream, choose_ray(lambda: arbitrary_ray(generator, second), misses_in_setup))
+        add_ray(stream, choose_ray(lambda: crossing_ray(generator, third), walks_cells(fields[third], 3), tries=4000))
+        add_ray(stream, choose_ray(lambda: arbitrary_ray(generator, third), misses_in_setup))
+        for sub in subs[3:3 + ORDER_FILL_RUNS]:
+            for count in range(16):
+                add_ray(stream, mixed_ray(generator, sub))
+        for sub in subs[3 + ORDER_FILL_RUNS:]:
+            add_ray(stream, mixed_ray(generator, sub))
+
+    # Send runs of one sub-triangle each, up to 20 rays, with no sub-triangle used again within
+    # 96 rays, so that the order of the rays gives every batch
+    add_gap(stream, 1)
+    recent = []
+    rays = 0
+    while rays < ORDER_GROUP_RAYS:
+        used = set(recent[-ORDER_RECENT_RAYS:])
+        sub = generator.choice([sub for sub in range(256) if sub not in used])
+        for count in range(min(generator.randint(1, ORDER_GROUP_LARGEST), ORDER_GROUP_RAYS - rays)):
+            add_ray(stream, mixed_ray(generator, sub))
+            recent.append(sub)
+            rays += 1
+    return stream
+
+
 def main():
     folder = CASES
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
@@ -843,7 +915,7 @@ def main():
 
     # Every builder has its own fixed seed, so each run rewrites identical files
     for build in (directed, random_traffic, height_rewrites, distinct_subs, workload, timeouts, edges, traffic,
-                  rising, ties, one_sub_order, broadcast):
+                  rising, ties, one_sub_order, broadcast, batches):
         write_stream(build(), folder)
         if UNMATCHED:
             print("  note: %d chosen rays lack their property (%s)" % (len(UNMATCHED), ", ".join(UNMATCHED)))

@@ -30,6 +30,12 @@ module dmw_tb;
   localparam int PULSE_DELAY = 42;
   localparam int TRIAL_TAIL_CYCLES = 48;
 
+  // Batch order. Each repetition queues its rays until ray_ready has been low for 50 cycles, and
+  // its first 21 results are those of P, X and Y.
+  localparam int BATCH_ORDER_REPETITIONS = 12;
+  localparam int BATCH_ORDER_LOW_CYCLES = 50;
+  localparam int BATCH_ORDER_TRACED = 21;
+
   // A long result_ready low, whose last cycles must accept no ray
   localparam int FULL_HOLD_CYCLES = 400;
 
@@ -215,12 +221,24 @@ module dmw_tb;
   int progress_step = 50;
   int alternate_only = 0;
 
-  // Batch order, where the traffic fixes each ray's batch
+  // Batch order, where the traffic fixes each ray's batch. In fixed order every batch has the same
+  // size. In run order a batch is a run of rays of one sub-triangle, cut at the size limit.
   int order_batch_size = 0;
+  bit order_by_runs = 1'b0;
+  logic [7:0] order_sub = '0;
   int order_base = 0;
   int order_open = 0;
+  int order_last = -1;
+  int order_reported = -1;
+  int order_overtaken = 0;
+  int order_size [0:CASE_WORDS-1];
   int order_returned [0:CASE_WORDS-1];
   int tag_batch [0:65535];
+
+  // The first results of a repetition of batch_order, by batch
+  bit tracing = 1'b0;
+  int trace_batches_x = 1;
+  string trace = "";
 
   // Height image of what was accepted
   logic [255:0] height_image [0:511];
@@ -510,20 +528,86 @@ module dmw_tb;
     end
   endfunction
 
-  // No result of a later batch leaves before every result of an earlier one
+  // No result of a later batch leaves before every result of an earlier one. Each overtaken batch
+  // is reported once, and every result that overtakes one is counted.
   function automatic void check_batch_order(input logic [15:0] tag);
     int batch;
     batch = tag_batch[tag];
     if (batch < 0) begin
       return;
     end
-    if (batch > order_open) begin
-      fail($sformatf("tag %04h of batch %0d left before every result of batch %0d", tag, batch, order_open));
-    end
-    order_returned[batch]++;
-    while (order_open < CASE_WORDS - 1 && order_returned[order_open] == order_batch_size) begin
+    record_trace(batch);
+
+    // Pass the batches whose results have all left
+    while (order_open < batch && order_returned[order_open] == order_size[order_open]) begin
       order_open++;
     end
+    if (batch > order_open) begin
+      order_overtaken++;
+      if (order_reported != order_open) begin
+        fail($sformatf("tag %04h of batch %0d left before every result of batch %0d, %0d of %0d out",
+                       tag, batch, order_open, order_returned[order_open], order_size[order_open]));
+        order_reported = order_open;
+      end
+    end
+    order_returned[batch]++;
+  endfunction
+
+  // Give a ray its batch as it is accepted
+  function automatic int assign_batch(input logic [7:0] sub);
+    int batch;
+    if (order_batch_size == 0) begin
+      return -1;
+    end
+    if (!order_by_runs) begin
+      batch = (rays_accepted - order_base) / order_batch_size;
+    end else if (order_last < 0 || sub != order_sub || order_size[order_last] == order_batch_size) begin
+      batch = order_last + 1;
+    end else begin
+      batch = order_last;
+    end
+    order_sub = sub;
+    if (batch >= CASE_WORDS) begin
+      fail("too many batches for the order check");
+      return -1;
+    end
+    if (batch > order_last) begin
+      order_last = batch;
+    end
+    order_size[batch]++;
+    return batch;
+  endfunction
+
+  // Name the batches of a repetition P, X and Y, and every later one by a dot
+  function automatic void record_trace(input int batch);
+    if (!tracing || trace.len() >= BATCH_ORDER_TRACED) begin
+      return;
+    end
+    if (batch == 0) begin
+      trace = {trace, "P"};
+    end else if (batch <= trace_batches_x) begin
+      trace = {trace, "X"};
+    end else if (batch == trace_batches_x + 1) begin
+      trace = {trace, "Y"};
+    end else begin
+      trace = {trace, "."};
+    end
+  endfunction
+
+  // Shorten a trace to runs, such as P3 X15 Y1 X1 Y1
+  function automatic string runs_of(input string text);
+    string shown;
+    int length;
+    shown = "";
+    length = 0;
+    for (int position = 0; position < text.len(); position++) begin
+      length++;
+      if (position + 1 == text.len() || text[position + 1] != text[position]) begin
+        shown = {shown, (shown.len() > 0) ? " " : "", $sformatf("%s%0d", text.substr(position, position), length)};
+        length = 0;
+      end
+    end
+    return shown;
   endfunction
 
   function automatic void accept_result(input logic [71:0] result);
@@ -678,7 +762,7 @@ module dmw_tb;
     end
     tag_state[tag] = TAG_OUTSTANDING;
     tag_accept_time[tag] = $realtime;
-    tag_batch[tag] = (order_batch_size > 0) ? (rays_accepted - order_base) / order_batch_size : -1;
+    tag_batch[tag] = assign_batch(cases[index][343:336]);
     outstanding++;
     rays_accepted++;
     stream_rays_accepted++;
@@ -1324,11 +1408,22 @@ module dmw_tb;
   // With one sub-triangle and no gap, or with one tile, batch n holds rays n * size to n * size + size - 1
   function automatic void expect_batch_order(input int size);
     order_batch_size = size;
+    order_by_runs = 1'b0;
     order_base = rays_accepted;
     order_open = 0;
+    order_last = -1;
+    order_reported = -1;
     for (int batch = 0; batch < CASE_WORDS; batch++) begin
+      order_size[batch] = 0;
       order_returned[batch] = 0;
     end
+  endfunction
+
+  // With runs of one sub-triangle, none used again while its rays can still wait, a batch is a run
+  // of rays cut at the size limit
+  function automatic void expect_run_order(input int limit);
+    expect_batch_order(limit);
+    order_by_runs = 1'b1;
   endfunction
 
   task automatic allow_rays(input int count);
@@ -1846,6 +1941,134 @@ module dmw_tb;
     check_final_counters();
   endtask
 
+  // Find the first ray at or after the stream position, and count the rays up to the next gap,
+  // which opens the next repetition of batch_order
+  function automatic void find_repetition(output int first, output int rays);
+    int index;
+    index = stream_position;
+    first = -1;
+    rays = 0;
+    while (index < CASE_WORDS && cases[index][363:360] != CASE_END) begin
+      if (cases[index][363:360] == CASE_GAP && first >= 0) begin
+        break;
+      end
+      if (cases[index][363:360] == CASE_RAY && !item_taken[index]) begin
+        if (first < 0) begin
+          first = index;
+        end
+        rays++;
+      end
+      index++;
+    end
+  endfunction
+
+  // Read BATCHES once the block has been idle for 12 ring cycles
+  task automatic read_batches(output int value);
+    logic [31:0] batches;
+    real reply_time;
+    wait_idle();
+    repeat (12) @(posedge ring_clk);
+    ring_read(REG_BATCHES, batches, reply_time);
+    value = batches;
+  endtask
+
+  // Queue three set-up misses on P, sixteen rays on X whose fifth walks six cells, a walk of three
+  // cells and a set-up miss on Y, and then rays of other sub-triangles, with every tile disabled
+  // until ray_ready stays low. Once every tile is enabled, X's walk ends after the collector's
+  // pointer has passed its tile, and it must still leave before either result of Y.
+  task automatic run_batch_order();
+    int first;
+    int rays;
+    int batches_before;
+    int batches_after;
+    int batches_seen;
+    int overtaken_before;
+    int repetitions_overtaken;
+    int low_cycles;
+    int held;
+    int settle;
+    logic [7:0] sub_p;
+    logic [7:0] sub_x;
+    logic [7:0] sub_y;
+    load_cases("batches");
+    ready_mode = READY_ALWAYS;
+    ray_budget = 0;
+    offering = 1'b1;
+    start_checks();
+    while (heights_accepted < case_heights) begin
+      @(posedge clk);
+    end
+    note($sformatf("%0d height writes accepted", heights_accepted));
+    trace_batches_x = (16 + tiles - 1) / tiles;
+    repetitions_overtaken = 0;
+
+    read_batches(batches_after);
+    for (int repetition = 0; repetition < BATCH_ORDER_REPETITIONS; repetition++) begin
+      batches_before = batches_after;
+      change_enable(32'h0000_0000);
+      find_repetition(first, rays);
+      if (first < 0 || rays < 21) begin
+        fail($sformatf("repetition %0d: %0d rays left in the case file", repetition, rays));
+        break;
+      end
+      sub_p = cases[first][343:336];
+      sub_x = cases[first + 3][343:336];
+      sub_y = cases[first + 19][343:336];
+
+      // Fill the block until ray_ready stays low
+      expect_run_order(tiles);
+      tracing = 1'b1;
+      trace = "";
+      overtaken_before = order_overtaken;
+      allow_rays(rays);
+      low_cycles = 0;
+      while (low_cycles < BATCH_ORDER_LOW_CYCLES && ray_budget > 0) begin
+        @(posedge clk);
+        low_cycles = ray_ready ? 0 : low_cycles + 1;
+      end
+      held = rays_accepted - order_base;
+      if (ray_budget == 0) begin
+        fail($sformatf("repetition %0d: all %0d rays taken with every tile disabled", repetition, rays));
+      end
+
+      // Enable every tile and let the queued rays and the rest of the repetition go
+      settle = $urandom_range(300, 200);
+      repeat (settle) @(posedge clk);
+      change_enable(32'h0000_FFFF);
+      wait_budget();
+      read_batches(batches_after);
+      batches_seen = batches_after - batches_before;
+      if (batches_seen != order_last + 1) begin
+        fail($sformatf("repetition %0d: BATCHES counted %0d batches, the order of the rays gives %0d",
+                       repetition, batches_seen, order_last + 1));
+      end
+      if (order_overtaken > overtaken_before) begin
+        repetitions_overtaken++;
+      end
+      note($sformatf("repetition %0d, P %0d X %0d Y %0d, %0d rays taken with every tile disabled, %0d batches: %s",
+                     repetition, sub_p, sub_x, sub_y, held, batches_seen, runs_of(trace)));
+    end
+    tracing = 1'b0;
+    note($sformatf("results overtaken in %0d of %0d repetitions", repetitions_overtaken, BATCH_ORDER_REPETITIONS));
+
+    // Runs of one sub-triangle with result_ready at random
+    batches_before = batches_after;
+    expect_run_order(tiles);
+    overtaken_before = order_overtaken;
+    ready_mode = READY_RANDOM;
+    ray_budget = -1;
+    wait_for_completion();
+    read_batches(batches_after);
+    batches_seen = batches_after - batches_before;
+    note($sformatf("%0d rays in runs of one sub-triangle, %0d batches, %0d results overtook a batch",
+                   rays_accepted - order_base, batches_seen, order_overtaken - overtaken_before));
+    if (batches_seen != order_last + 1) begin
+      fail($sformatf("BATCHES counted %0d batches for the runs, the order of the rays gives %0d",
+                     batches_seen, order_last + 1));
+    end
+    check_final_counters();
+  endtask
+
   // One tile at a time, so that every batch holds one ray and results leave in arrival order
   task automatic run_heights();
     load_cases("heights");
@@ -2228,6 +2451,7 @@ module dmw_tb;
       "reset_ring": run_reset_ring();
       "workload": run_workload();
       "broadcast": run_broadcast();
+      "batch_order": run_batch_order();
       default: fail({"unknown test ", test_name});
     endcase
     end_run();

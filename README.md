@@ -121,7 +121,7 @@ beside the top's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the steps that CI runs: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through placement with its checks, the floorplan check with its self-test, and `signoff run --early` on the tile's placed database and the top's synthesized netlist |
-| `make bench` | builds the bench with Verilator and runs its ten runs |
+| `make bench` | builds the bench with Verilator and runs its eleven runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | the flow of each level to placement, each stage from the saved database of the stage before |
