@@ -8,7 +8,8 @@ run that covers it. Rows S1 to S4 come from a second reading of the plan and
 requirements, in which nothing was run. Rows from S5 on come from a reading of
 the collector's port stage and the queue's capture buffer by a reviewer with
 no part in those changes, who checked each case with short bench runs and with
-probes that are not part of the repository.
+probes that are not part of the repository. Row S12 comes from a reading of the
+batch-order change in the same way.
 
 Bench runs are named as the bench's ``+test=`` argument.
 
@@ -278,3 +279,46 @@ Bench runs are named as the bench's ``+test=`` argument.
        accepted, and a lone ray after the fourth and fifth must return.
        Copies whose valid flops, fill pointer or present pointer miss the
        reset fail these two resets.
+   * - S12
+     - The batch-order change, worked through for a result of a later batch
+       that overtakes one of the batch before it, for three batches in the
+       spine registers and for a start that the drain holds back. The cases
+       were 16 set-up misses that leave the grant pointer at tile 0,
+       followed by a full batch of misses with a 6-cell walk on tile 4 and
+       then a 3-cell walk and a miss (on the RTL before the change the third
+       batch's miss left before the second batch's walk, tag 0014); the same
+       pattern 50 times with one or two late walks of 1 to 12 cells; full
+       batches of set-up misses, each followed by two one-ray batches; full
+       batches of mixed walks, each followed by a batch of one to three rays.
+       Each ran on 12 and 16 tiles with ``result_ready`` high, random, in
+       stall bursts, in long low windows and toggling in every cycle. They
+       also ran with ENABLE changed during traffic among six masks (all
+       tiles, the highest tile alone, tile 0 alone, alternate tiles, all but
+       tile 0, the outer eight), and with 53 compute resets of 3 and 20
+       cycles while the collector was draining, some after ``result_ready``
+       had been low for 40 cycles. The ten bench runs were repeated with
+       seeds 1 to 3 on every tile count from 12 to 16. In every run each
+       result taken into a spine register belonged to the batch started
+       last, the spine never held results of three batches, no result of a
+       later batch was granted while one of an earlier batch was held, and
+       results left in batch order. The collector's reset copy and the
+       batcher's leave reset on the same edge. The collector enters reset
+       one edge earlier, and a start that the batcher raises in that cycle
+       is cleared on the next edge with the batcher, the spine stages and
+       the tiles. With ``result_ready`` high a drain ends at most 16 cycles
+       after the start that marks it, and no start was held back by the
+       drain alone in any run. The three new flops are plain flops with a
+       synchronous reset, so scan leaves nothing that the reset does not
+       clear.
+     - none
+     - No fault shown.
+     - bench ``batch_order`` for the overtaking case, because the ten other
+       runs also pass on the RTL before the change; bench ``workload``
+       (tiles 16, ``batch_cycles`` 31.9, ``steps_per_cycle`` 16, as before
+       the change). With the workload rebuilt as 12 to 15 long walks for
+       each sub-triangle, probe runs gave ``batch_cycles`` 24.5, 26.5, 28.0
+       and 30.3 on 12 to 15 tiles, the same before and after the change.
+       The four-state Icarus run of the RTL passes. The top has not been
+       built since the change, so the new path from the collector's
+       ``previous_left`` through the batcher's start logic back to the
+       collector's ``start_seen`` is not yet timed.
