@@ -441,9 +441,13 @@ Result port
 
 The collector takes each tile's result into that tile's spine register,
 grants one full register a cycle round-robin, and writes the granted result
-into a seven-entry FIFO one cycle after the grant. One cycle after a batch
-start, the registers that still hold results are marked as the previous
-batch's, and only they are granted until none is left. The spine
+into a seven-entry FIFO one cycle after the grant. Each grant goes to the
+first full register at or after the tile that follows the last grant,
+wrapping at the last tile. The pointer keeps its place through cycles
+without a grant, stalls included, and a compute reset returns it to tile 0.
+One cycle after a batch start, the registers that still hold results are
+marked as the previous batch's, and only they are granted until none is
+left. The spine
 therefore holds results of at most two batches, and results leave in
 batch order. The port is a pair of
 entries behind the FIFO, built so that ``result_ready`` reaches only a few

@@ -45,7 +45,7 @@ a walk of three cells and a set-up miss on Y, and rays of other
 sub-triangles until ``ray_ready`` stays low. It then enables every tile,
 with ``result_ready`` high. X's walk ends after the collector's round-robin
 pointer has passed its tile, and it must still leave before both results of
-Y. The run ends with 400 rays in runs of one sub-triangle of up to 20 rays,
+Y. The run then sends 400 rays in runs of one sub-triangle of up to 20 rays,
 with ``result_ready`` at random. Every run reaches the queue within the
 batcher's wait of 48 cycles, and no sub-triangle comes back within 96 rays,
 so every run is a batch, cut at the number of tiles. In both parts the bench
@@ -61,6 +61,29 @@ check the order of batches of fixed size, pass on that RTL. The input is
 built for sixteen tiles. On a copy of the bench built with twelve, X takes
 two batches and the run passes on both RTLs, so it does not reach the case
 there.
+
+The bench also checks that the collector grants round-robin (specification,
+section Result port). In every run it keeps its own copy of the collector's
+pointer, which a compute reset returns to tile 0 and which a result it
+cannot place on a tile leaves unknown. The ``batch_order`` run ends with
+twelve trials that it can place. Each is a run of sixteen rays on one
+sub-triangle, sent to the idle block with ``result_ready`` high, so that it
+forms one batch and its k-th ray walks on tile k. One to three rays at inner
+positions miss in set-up, and the others are copies of two walks of 4 to 12
+cells. Each tile then raises its result a known number of cycles after the
+start (specification, section Tile), and the results leave in the order of
+their grants. At each result the bench checks that it comes from the first
+waiting tile at or after the one that follows the last grant, wrapping at
+the last tile, and it fails with the tag, the tile, the last tile and the
+waiting tile that was passed over. The misses are granted first, and the
+walks' results arrive after at least one cycle without a grant, with tiles
+waiting on both sides of the pointer. The pointer also carries from one
+trial to the next. In the third trial the misses on tiles 8 and 14 leave as
+14 and 8, because the second trial ended on tile 8. In ``make bench`` the
+run checked 192 results of 12 batches and found none out of order. On a
+copy built with twelve tiles, the last four rays of a trial form a second
+batch, which is not checked, and 144 results pass. Like every other check
+of the bench, this one reads only the ports.
 
 Result port cases
 -----------------
@@ -172,26 +195,34 @@ ports can show.
 Mutants
 -------
 
-The sign-off command's mutant draws on the RTL with the seven-entry result
-FIFO, the pair of port entries and the three-entry capture buffer catch 27
-of 30 and 20 of 20 on the top, and 29 of 30 and 19 of 20 on the tile, where
-the command proved one more equivalent (runs ``signoff run
-signoff/dmw_top.toml --only mutants`` and ``signoff run
-signoff/dmw_tile.toml --only lock,design,bench,mutants``). The draws and
-their survivors are the same as on the eight-entry FIFO. The top's design,
-bench and coverage checks pass in the same way, with 1,111 of 1,111 lines
+The sign-off command's mutant draws catch 27 of 30 and 20 of 20 on the
+top, and 29 of 30 and 19 of 20 on the tile, where the command proved one
+more equivalent. The top's figures come from the RTL with the previous
+batch granted first and the bench with the round-robin trials (run
+``signoff run signoff/dmw_top.toml --only lock,design,bench,mutants``). The
+tile's come from the RTL with the seven-entry result FIFO, the pair of port
+entries and the three-entry capture buffer (run ``signoff run
+signoff/dmw_tile.toml --only lock,design,bench,mutants``). Granting the
+previous batch first changed the collector and brought top 12 into the
+top's draw. At f5fabd0, before the trials, it survived and the draw caught
+26 of 30. The
+top's design, bench and coverage checks pass, with 1,111 of 1,111 lines
 and 628 of 628 branches covered (``signoff run signoff/dmw_top.toml --only
-lock,design,bench,coverage``). Two of the
+lock,design,bench,coverage``, on the RTL before that change). Three of the
 caught mutants need runs built for them: the ``broadcast`` run catches top
-93, and the held-result reset of ``reset_clk`` catches tile 7. The other
-five change nothing that the block's ports can show, by the reasoning
-below over the RTL, and each of them passes all ten runs.
+93, the round-robin trials of ``batch_order`` catch top 12, and the
+held-result reset of ``reset_clk`` catches tile 7. The other five change
+nothing that the block's ports can show, by the reasoning below over the
+RTL, and each of them passed every run of the bench in the draw that
+found it.
 
 ========== ============================================================ =======================
 level, no. mutant                                                       verdict
 ========== ============================================================ =======================
 top 93     ``block_first`` inverted in the broadcast stage, at every    caught by ``broadcast``
            read, its own hold during a stall included
+top 12     ``|grant`` stuck at 1 as the condition of the collector's    caught by
+           pointer update                                               ``batch_order``
 tile 7     reset ignored by the clock gate of the result valid flop     caught by ``reset_clk``
 top 5      the read that restarts the batcher's quiet count stuck at 0  equivalent
 top 10     reset ignored by set-up unit 1's operand clock gate          equivalent
@@ -210,6 +241,18 @@ block's low beat. In the ``broadcast`` run the probe with tag 002d returns
 a result that differs from the model, and so does STEPS at the end. The
 run catches the mutant only while its walk and probe pairs stay in step,
 which is why the file's last probe is parked.
+
+Top 12: the collector loads its pointer in every cycle, and a cycle
+without a grant clears it, so the next grant goes to the lowest waiting
+tile instead of the first one after the last grant. Such a cycle comes
+whenever no result waits or the stall is high. The results of one batch
+leave in no fixed order, so only a run in which the bench knows when each
+tile's result arrives can see the change. In the first round-robin trial
+of ``batch_order`` the set-up miss on tile 9 is granted alone, the walks
+arrive after a cycle without a grant, and tag 05bc of tile 0 leaves ahead
+of tile 15. On a copy of the RTL with this change, 13 results leave out of
+order, at least one in each of the 12 trials, and the command's record
+of the mutant shows the same first failure.
 
 Tile 7: the valid flop of a tile's result keeps its value through a reset
 while its gate is closed, which is whenever the tile is neither finishing

@@ -843,6 +843,7 @@ ORDER_FILL_RUNS = 4
 ORDER_GROUP_RAYS = 400
 ORDER_GROUP_LARGEST = 20
 ORDER_RECENT_RAYS = 96
+ORDER_TRIALS = 12
 
 
 def walks_cells(heights, cells):
@@ -857,6 +858,16 @@ def walks_cells(heights, cells):
 
 def misses_in_setup(ray):
     return model.setup(ray)["miss"] == 1
+
+
+def walks_between(heights, least, most):
+    def walks(ray):
+        rec = model.setup(ray)
+        if rec["miss"]:
+            return False
+        res = model.walk(rec, heights, 24)
+        return res["status"] != model.TIMEOUT and least <= res["steps"] <= most
+    return walks
 
 
 def batches():
@@ -904,6 +915,24 @@ def batches():
             add_ray(stream, mixed_ray(generator, sub))
             recent.append(sub)
             rays += 1
+
+    # Send round-robin trials, each a run of sixteen on one sub-triangle with set-up misses at
+    # one to three inner positions and copies of two walks of four to twelve cells elsewhere.
+    # The misses' results come back first and alone, and the walks' results come back after a
+    # cycle without a grant. The trials have their own generator, so the rays above stay as
+    # they were.
+    trial_generator = random.Random(1515)
+    for trial in range(ORDER_TRIALS):
+        add_gap(stream, 1)
+        sub = trial_generator.randrange(256)
+        misses = trial_generator.sample(range(1, 15), trial_generator.randint(1, 3))
+        walkers = [choose_ray(lambda: crossing_ray(trial_generator, sub), walks_between(fields[sub], 4, 12),
+                              tries=4000) for count in range(2)]
+        for position in range(16):
+            if position in misses:
+                add_ray(stream, choose_ray(lambda: arbitrary_ray(trial_generator, sub), misses_in_setup))
+            else:
+                add_ray(stream, walkers[trial_generator.randrange(2)])
     return stream
 
 

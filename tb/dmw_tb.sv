@@ -35,6 +35,11 @@ module dmw_tb;
   localparam int BATCH_ORDER_REPETITIONS = 12;
   localparam int BATCH_ORDER_LOW_CYCLES = 50;
   localparam int BATCH_ORDER_TRACED = 21;
+  localparam int ROUND_ROBIN_TRIALS = 12;
+
+  // The collector's pointer as the bench knows it, when not a tile
+  localparam int POINTER_RESET = -1;
+  localparam int POINTER_UNKNOWN = -2;
 
   // A long result_ready low, whose last cycles must accept no ray
   localparam int FULL_HOLD_CYCLES = 400;
@@ -234,6 +239,21 @@ module dmw_tb;
   int order_size [0:CASE_WORDS-1];
   int order_returned [0:CASE_WORDS-1];
   int tag_batch [0:65535];
+
+  // Round-robin order of the collector's grants. A checked batch is one sent to an idle block
+  // with result_ready high, so that every result reaches its spine register a fixed number of
+  // cycles after the start and the collector grants one a cycle in round-robin order.
+  bit arbiter_open = 1'b0;
+  int arbiter_batch = -1;
+  int arbiter_last = POINTER_RESET;
+  int arbiter_time = 0;
+  int arbiter_checks = 0;
+  int arbiter_batches = 0;
+  int arbiter_misses = 0;
+  bit arbiter_waiting [0:31];
+  int arbiter_due [0:31];
+  int tag_tile [0:65535];
+  string arbiter_order = "";
 
   // The first results of a repetition of batch_order, by batch
   bit tracing = 1'b0;
@@ -610,6 +630,97 @@ module dmw_tb;
     return shown;
   endfunction
 
+  // Place the k-th ray of the checked batch on the k-th enabled tile, and note the cycle after
+  // the start in which that tile raises its result
+  function automatic void place_on_tile(input logic [15:0] tag);
+    int position;
+    int tile;
+    tag_tile[tag] = -1;
+    if (arbiter_open) begin
+      arbiter_open = 1'b0;
+      arbiter_batch = tag_batch[tag];
+      arbiter_time = 0;
+      arbiter_order = "";
+      arbiter_batches++;
+      for (int index = 0; index < 32; index++) begin
+        arbiter_waiting[index] = 1'b0;
+      end
+    end
+    if (arbiter_batch < 0 || tag_batch[tag] != arbiter_batch) begin
+      return;
+    end
+
+    // Count enabled tiles up to the ray's place in its batch
+    position = order_size[arbiter_batch] - 1;
+    tile = -1;
+    for (int index = 0; index < 32 && position >= 0; index++) begin
+      if (current_enable[index]) begin
+        tile = index;
+        position--;
+      end
+    end
+    if (position >= 0) begin
+      fail($sformatf("tag %04h has no enabled tile in its batch", tag));
+      return;
+    end
+    tag_tile[tag] = tile;
+    arbiter_waiting[tile] = 1'b1;
+    if (expected_default[tag][17:16] == 2'd2) begin
+      arbiter_due[tile] = current_timeout + 5;
+    end else begin
+      arbiter_due[tile] = steps_default[tag] + 4;
+    end
+  endfunction
+
+  // Check that a result of the checked batch comes from the first waiting tile at or after the
+  // one following the last grant, cyclically. Every other result leaves the bench's pointer unknown.
+  function automatic void check_round_robin(input logic [15:0] tag);
+    int tile;
+    int earliest;
+    int expected;
+    int candidate;
+    tile = tag_tile[tag];
+    if (tile < 0) begin
+      arbiter_last = POINTER_UNKNOWN;
+      return;
+    end
+
+    // Move on to the first cycle in which a result waits
+    earliest = -1;
+    for (int index = 0; index < tiles; index++) begin
+      if (arbiter_waiting[index] && (earliest < 0 || arbiter_due[index] < earliest)) begin
+        earliest = arbiter_due[index];
+      end
+    end
+    if (arbiter_time < earliest) begin
+      arbiter_time = earliest;
+    end
+
+    // Find the first waiting tile after the last grant
+    expected = -1;
+    for (int offset = 0; offset < tiles && expected < 0; offset++) begin
+      candidate = ((arbiter_last < 0) ? offset : arbiter_last + 1 + offset) % tiles;
+      if (arbiter_waiting[candidate] && arbiter_due[candidate] <= arbiter_time) begin
+        expected = candidate;
+      end
+    end
+
+    // Without a known pointer any waiting tile may come first
+    arbiter_checks++;
+    if (arbiter_last == POINTER_UNKNOWN && arbiter_waiting[tile] && arbiter_due[tile] <= arbiter_time) begin
+      expected = tile;
+    end
+    if (tile != expected) begin
+      arbiter_misses++;
+      fail($sformatf("tag %04h of tile %0d left next after %s, ahead of tile %0d, which was waiting and comes first in round-robin order",
+                     tag, tile, (arbiter_last == POINTER_RESET) ? "a compute reset" : $sformatf("tile %0d", arbiter_last), expected));
+    end
+    arbiter_order = {arbiter_order, (arbiter_order.len() > 0) ? " " : "", $sformatf("%0d", tile)};
+    arbiter_waiting[tile] = 1'b0;
+    arbiter_last = tile;
+    arbiter_time++;
+  endfunction
+
   function automatic void accept_result(input logic [71:0] result);
     logic [15:0] tag;
     tag = result[15:0];
@@ -623,6 +734,7 @@ module dmw_tb;
         outstanding--;
         check_expected(tag, result);
         check_batch_order(tag);
+        check_round_robin(tag);
       end
       TAG_RETURNED: fail($sformatf("tag %04h left a second time: %s", tag, describe(result)));
       TAG_DROPPED: fail($sformatf("tag %04h left although a compute reset dropped its ray: %s", tag, describe(result)));
@@ -763,6 +875,7 @@ module dmw_tb;
     tag_state[tag] = TAG_OUTSTANDING;
     tag_accept_time[tag] = $realtime;
     tag_batch[tag] = assign_batch(cases[index][343:336]);
+    place_on_tile(tag);
     outstanding++;
     rays_accepted++;
     stream_rays_accepted++;
@@ -962,6 +1075,9 @@ module dmw_tb;
     timeouts_since_reset = 0;
     steps_least = 0;
     steps_most = 0;
+
+    // Start the collector's pointer again at tile 0
+    arbiter_last = POINTER_RESET;
 
     if (first_release_done) begin
       note($sformatf("rst_n released after %0d cycles, %0d rays dropped so far", cycle - reset_start_cycle, dropped));
@@ -1975,7 +2091,8 @@ module dmw_tb;
   // Queue three set-up misses on P, sixteen rays on X whose fifth walks six cells, a walk of three
   // cells and a set-up miss on Y, and then rays of other sub-triangles, with every tile disabled
   // until ray_ready stays low. Once every tile is enabled, X's walk ends after the collector's
-  // pointer has passed its tile, and it must still leave before either result of Y.
+  // pointer has passed its tile, and it must still leave before either result of Y. Runs of one
+  // sub-triangle and the round-robin trials follow.
   task automatic run_batch_order();
     int first;
     int rays;
@@ -2056,8 +2173,9 @@ module dmw_tb;
     expect_run_order(tiles);
     overtaken_before = order_overtaken;
     ready_mode = READY_RANDOM;
-    ray_budget = -1;
-    wait_for_completion();
+    find_repetition(first, rays);
+    allow_rays(rays);
+    wait_budget();
     read_batches(batches_after);
     batches_seen = batches_after - batches_before;
     note($sformatf("%0d rays in runs of one sub-triangle, %0d batches, %0d results overtook a batch",
@@ -2066,6 +2184,31 @@ module dmw_tb;
       fail($sformatf("BATCHES counted %0d batches for the runs, the order of the rays gives %0d",
                      batches_seen, order_last + 1));
     end
+
+    // Send each round-robin trial to the idle block as one batch, with result_ready high
+    ready_mode = READY_ALWAYS;
+    for (int trial = 0; trial < ROUND_ROBIN_TRIALS; trial++) begin
+      batches_before = batches_after;
+      find_repetition(first, rays);
+      if (first < 0) begin
+        fail($sformatf("round-robin trial %0d: no rays left in the case file", trial));
+        break;
+      end
+      expect_run_order(tiles);
+      arbiter_open = 1'b1;
+      allow_rays(rays);
+      wait_budget();
+      read_batches(batches_after);
+      batches_seen = batches_after - batches_before;
+      if (batches_seen != order_last + 1) begin
+        fail($sformatf("round-robin trial %0d: BATCHES counted %0d batches, the order of the rays gives %0d",
+                       trial, batches_seen, order_last + 1));
+      end
+      note($sformatf("round-robin trial %0d on sub-triangle %0d: tiles %s", trial, cases[first][343:336], arbiter_order));
+    end
+    arbiter_batch = -1;
+    note($sformatf("round-robin order checked at %0d results of %0d batches, %0d out of order",
+                   arbiter_checks, arbiter_batches, arbiter_misses));
     check_final_counters();
   endtask
 
