@@ -206,9 +206,10 @@ signoff/dmw_tile.toml --only lock,design,bench,mutants``). Granting the
 previous batch first changed the collector and brought top 12 into the
 top's draw. At f5fabd0, before the trials, it survived and the draw caught
 26 of 30. The
-top's design, bench and coverage checks pass, with 1,111 of 1,111 lines
-and 628 of 628 branches covered (``signoff run signoff/dmw_top.toml --only
-lock,design,bench,coverage``, on the RTL before that change). Three of the
+top's design, bench and coverage checks pass on the same RTL and bench,
+with 1,119 of 1,119 lines and 632 of 632 branches covered (``signoff run
+signoff/dmw_top.toml --only lock,design,bench,coverage,mutants`` on
+5f9bd9f, which also gave the 27 of 30 above). Three of the
 caught mutants need runs built for them: the ``broadcast`` run catches top
 93, the round-robin trials of ``batch_order`` catch top 12, and the
 held-result reset of ``reset_clk`` catches tile 7. The other five change
