@@ -1,0 +1,83 @@
+dmw_top-order: the top with batch order and derated SRAM checks
+==================================================================
+
+Two defects changed the top's RTL and constraints, so the top was laid
+out again from synthesis. The machine's build folder was empty, so the
+tile was rebuilt first (run ``dmw_tile-order``, 10 threads, SIGNOFF PASS
+with the figures of ``dmw_tile-closure``). The top's synthesis, floorplan
+and placement ran beside the tile's routing on views written from the
+tile's clock-tree database, and its clock tree onwards on the views of the
+routed tile. The LEF of both is the same, so placement was not repeated.
+
+Batch order
+-----------
+
+A result of a later batch could leave before a late result of the batch
+before it. The batcher started a batch as soon as every result of the
+previous one had entered a spine register of the collector, and the
+collector grants those registers round-robin. A new result in a register
+that the pointer reached first was therefore granted before an older one
+that entered its register after the pointer had passed it. On the RTL of
+67cde73 the bench's new ``batch_order`` run shows it in 11 of 12
+repetitions::
+
+    FAIL 4243.743 ns cycle 3609: tag 006d of batch 2 left before every result of batch 1, 15 of 16 out
+
+Commit 4f02448 marks the registers still held one cycle after a start as
+the previous batch's and grants only those until none is left, and the
+batcher starts no further batch until then, so the spine holds results of
+at most two batches. The run passes on it (P3 X16 Y2 in all twelve
+repetitions), the workload figures stay at 16 tiles, 31.9 cycles a
+16-ray batch and 16 steps a cycle, and the command's function checks on
+5f9bd9f pass with 1,119 of 1,119 lines, 632 of 632 branches and 27 of 30
+and 20 of 20 mutants. The new start path runs from the collector's
+``previous_left`` through the batcher's start condition and back to the
+collector's ``start_seen``.
+
+SRAM check derate
+-----------------
+
+The top SDCs derated the SRAMs' delay arcs by 10% but not their timing
+checks, so every SRAM input was signed off against the library's 50 ps
+setup and hold. Both modes now carry ``set_timing_derate -early
+-cell_check 1.10`` and ``-late -cell_check 1.10`` on ``*/fakeram7_*``
+(commit 393e8f4), and the hand-off SDC is written from them. On the
+synthesized top at SS, with ideal clocks, the write enable of
+``u_heights.u_half0.u_ram`` reads::
+
+    before   -50.0 1091.0   library setup time      50.0   60.0   library hold time
+    after    -55.0 1086.0   library setup time      55.0   65.0   library hold time
+
+Flow
+----
+
+Legalization on the global routes of run ``dmw_top-closure`` had failed
+on three wire-limit buffers over the lower tiles (DPL-0036). Commit
+3a478cf moves every cell that repair leaves off the rows onto the nearest
+row before each legalization after the tree and on the global routes, and
+buffers the wires over 80 um after the tree on placement estimates, where
+the same repair on the global routes had taken 57 minutes.
+
+Stages
+------
+
+============================ ============================================
+stage                        figures
+============================ ============================================
+placement                    69,736 cells, SLVT 6.5%, utilization 46.8%
+                             of the regions (floorplan check: under its
+                             52% target, as in earlier runs), 4,671 bus
+                             repeaters, 1,735 spine-stage cells, 13 free
+                             chains of 1,243 or 1,244 flops
+clock tree                   3,006 buffers for slew and wire length in
+                             2,343 nets, 4,476 hold buffers, 730 cells
+                             moved onto the rows (farthest 56.7 um);
+                             setup +27.8 ps, hold +10.0 ps; skew 53.4 ps
+                             at SS and 36.9 ps at FF, SRAMs -6.4 to +3.3
+                             ps (SS) and +6.0 to +10.9 ps (FF) from the
+                             top flops' mean, tile flops -3.5 ps (SS) and
+                             +12.6 ps (FF); 75,751 cells, 50.2% of the
+                             regions
+global route                 no overflow after 16 extra rounds,
+                             1,920,031 um, 1,008 s
+============================ ============================================

@@ -23,44 +23,47 @@ top's own M5, M6 and M7 wiring is drawn faintly in red, green and violet.
 
 Every figure names the run that made it. The routed top's figures come
 from the RTL and flow of commit 70a2c91 and the tile's from the flow of
-commit 872687e (rebuilt unchanged at cf68ef4 in run `dmw_tile-closure`),
-so later changes are not in them. The latest top, run `dmw_top-closure`
-(RTL of cf68ef4, flow of e7b4a19), has the seven-entry result FIFO, the
-result port's two entries, the mid-spine broadcast stage, the denser grid
-over the SRAM column, the tile views timed on the routed tile and the
-stack-track blockages, and was built to global route only, so its
-figures stand in the rows that they decide and the routed rows are still
-those of `dmw_top-rebuild`. The run record History of the floorplan and
-the flow gives the changes that led to each figure.
+commit 872687e (rebuilt unchanged at 3a478cf in run `dmw_tile-order`),
+so later changes are not in them. The latest top, run `dmw_top-order`
+(RTL of 4f02448 with the batch-order mend, constraints of 393e8f4 with the
+SRAM check derate, flow of 3a478cf), has besides these the seven-entry
+result FIFO, the result port's two entries, the mid-spine broadcast stage,
+the denser grid over the SRAM column, the tile views timed on the routed
+tile and the stack-track blockages. It was not routed in detail before
+this landing, so its figures stand in the rows that they decide and the
+routed rows are still those of `dmw_top-rebuild`, on RTL without the
+batch-order mend and on constraints without the SRAM check derate. The run
+record History of the floorplan and the flow gives the changes that led to
+each figure.
 
 | item | specification | measured | run, commit |
 |---|---|---|---|
 | tiles | 12 to 16 | 16 | bench `workload`, CI on e2cef75 |
 | batch rate | one 16-ray batch per 32 cycles | 31.9 cycles a batch | bench `workload`, CI on e2cef75 |
 | step rate | 16 steps a cycle | 16 at the peak, mean 6.30 | bench `workload`, CI on e2cef75 |
-| results against the model | bit for bit | ten runs pass, every tag once | `signoff run --only bench`, CI on e2cef75 |
-| coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage`, CI on e2cef75 |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, tile 29 of 30 and 19 of 20, every survivor traced as equivalent (Verification, section Mutants) | `signoff run --only mutants`, CI on e2cef75 |
+| results against the model | bit for bit | eleven runs pass, every tag once, and results leave in batch order (`batch_order`, which fails on the RTL before the mend) | `signoff run --only bench` on 5f9bd9f; CI on ece28b7 |
+| coverage | 90% lines and branches | 100% and 100% (1,119 lines, 632 branches) | `signoff run --only coverage` on 5f9bd9f |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, tile 29 of 30 and 19 of 20, every survivor traced as equivalent (Verification, section Mutants) | `signoff run --only mutants` on 5f9bd9f (top); `dmw_tile-order` (tile) |
 | tile size | about 24,000 cells (corrected plan 13,000), sign-off setting 26,000 | 13,094 synthesized, 15,209 placed and routed | `dmw_tile-rebuild`, f4020ab |
 | top size | about 16,000 cells of its own (corrected plan 64,000), sign-off setting 128,000 | 63,572 synthesized, 59,486 counted by sign-off on the routed top (buffers and ties aside), within the setting | `dmw_top-rebuild`, 70a2c91 |
-| clock, tile | 850 MHz at SS | setup +182.1 ps at SS (sign-off) | `dmw_tile-rebuild`, f4020ab |
+| clock, tile | 850 MHz at SS | setup +182.1 ps at SS (sign-off) | `dmw_tile-order`, 3a478cf |
 | clock, top | 850 MHz at SS | setup -104.5 ps at SS at 31 endpoints, on `result_ready` into the collector and broadcast bits into tiles 14 and 15 (sign-off); flat -121.9 ps | `dmw_top-rebuild`, 70a2c91 |
-| hold | met at SS and FF | tile +4.4 ps at SS and +3.9 ps at FF (sign-off); top -11.8 ps at FF at 102 endpoints on the height inputs (sign-off), flat -10.5 ps at FF and +25.2 ps at SS | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91 |
-| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; `signoff --early` sdc passes on both levels | CI on 6419249 |
+| hold | met at SS and FF | tile +4.4 ps at SS and +3.9 ps at FF (sign-off); top -11.8 ps at FF at 102 endpoints on the height inputs (sign-off), flat -10.5 ps at FF and +25.2 ps at SS | `dmw_tile-order`, 3a478cf; `dmw_top-rebuild`, 70a2c91 |
+| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; the SRAMs' delays and timing checks derated by 10% in both top modes (setup and hold of an SRAM input 55.0 ps where the library gives 50.0); `signoff --early` sdc passes on both levels | CI on ece28b7; `dmw_top-order` |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
-| skew | 100 ps across top and tiles | 86.9 ps at SS and 68.1 ps at FF over every flop and SRAM clock pin; the SRAMs of `u_heights.u_half0` and the queue 47.3 and 43.8 ps (SS) after the top flops' mean, over the 30 ps of review row R12; on the latest tree with the tile's routed views, 47.7 ps at SS and 38.4 ps at FF, the SRAMs within 5.5 ps of the top flops' mean and the tile flops 1.2 ps (SS) and 15.7 ps (FF) after it, on placement parasitics | `check-skew` on `dmw_top-rebuild`, 70a2c91; tree report of `dmw_top-closure`, e7b4a19 |
-| SLVT share | at most 35% | tile 0.6% and top 6.4% after the tree (floorplan check); top 8.4% after the timing ECO; top 5.7% after the latest tree | `dmw_top-bcast-beats`, 19e5dc9; `dmw_top-rebuild`, 70a2c91; floorplan check on `dmw_top-closure`, e7b4a19 |
-| utilization | tile 58%, top 52% | tile 68.3% routed (sign-off); top 47.4% placed, under the floorplan check's 49% floor, and 51.5% after the tree, which passes; latest top 46.7% placed and 51.7% after the tree | `dmw_tile-rebuild`; `dmw_top-bcast-beats`, 19e5dc9; floorplan check on `dmw_top-closure`, e7b4a19 |
+| skew | 100 ps across top and tiles | 86.9 ps at SS and 68.1 ps at FF over every flop and SRAM clock pin; the SRAMs of `u_heights.u_half0` and the queue 47.3 and 43.8 ps (SS) after the top flops' mean, over the 30 ps of review row R12; on the latest tree, 53.4 ps at SS and 36.9 ps at FF, the SRAMs within 6.4 ps (SS) and 10.9 ps (FF) of the top flops' mean and the tile flops 3.5 ps before it (SS) and 12.6 ps after it (FF), on placement parasitics | `check-skew` on `dmw_top-rebuild`, 70a2c91; tree report of `dmw_top-order`, 3a478cf |
+| SLVT share | at most 35% | tile 0.6% and top 6.4% after the tree (floorplan check); top 8.4% after the timing ECO; latest top 6.5% placed | `dmw_top-bcast-beats`, 19e5dc9; `dmw_top-rebuild`, 70a2c91; floorplan check on `dmw_top-order`, 3a478cf |
+| utilization | tile 58%, top 52% | tile 68.3% routed (sign-off); top 47.4% placed, under the floorplan check's 49% floor, and 51.5% after the tree, which passes; latest top 46.8% placed and 50.2% of the regions after the tree | `dmw_tile-order`; `dmw_top-bcast-beats`, 19e5dc9; floorplan check and tree report of `dmw_top-order`, 3a478cf |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
 | outline | about 2:1, die area at most 93,020 um2 (top) and 3,192 um2 (tile) | top 426.384 x 218.16 um (93,019.9 um2, 1.95:1), tile 38.88 x 82.08 um (3,191.3 um2); the die-area goals joined the limits after these runs | `dmw_top-rebuild`; `dmw_tile-rebuild` |
 | keep-out | 80 x 80 um, north-east | clear, blocked, M1 to M4 obstructed | floorplan check |
 | pin sides | west, east, south | as planned | floorplan check |
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 chains of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats`, 19e5dc9 |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile on M2 to M5, routing check passes; top on M2 to M7 with M8 and M9 power, routing check fails on its 57 markers | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91 |
-| tile routing | no marker | none; routing, DRC and LVS pass | `dmw_tile-rebuild`, f4020ab |
+| tile routing | no marker | none; routing, DRC and LVS pass | `dmw_tile-order`, 3a478cf |
 | top routing | no overflow, no marker | global route without overflow; detailed routing leaves 57 markers after 17 passes, where DRC finds 6 spacing misses and LVS 6 shorts | `dmw_top-rebuild`, 70a2c91 |
 | scan shift | every chain shifts | tile 2 of 2 (1,924 flops), top 45 of 45 (46,299 scan flops, the tiles' included) on the final netlists | `check-scan-shift` on `dmw_top-rebuild`, 70a2c91 |
-| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31%; top 3.93% on VSS at the SRAM column, VDD within 2.5% (sign-off); the denser grid over the column read 2.08% on VSS in OpenROAD's analysis of a placed top, not sign-off's | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91; `dmw_top-sram-grid`, 239ec8c |
+| static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (`dmw_tile-order`); top 3.93% on VSS at the SRAM column, VDD within 2.5% (sign-off); the denser grid over the column read 2.08% on VSS in OpenROAD's analysis of a placed top, not sign-off's | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91; `dmw_top-sram-grid`, 239ec8c |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; stall paths meet; spine-to-tile setup misses at 46 endpoints at SS (worst -81.3 ps into tile 15); into-the-spine setup meets | `check-flat-timing` on `dmw_top-rebuild`, 70a2c91 |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists | `check-four-state` on `dmw_top-rebuild`, 70a2c91; CI |
 
@@ -70,9 +73,9 @@ the flow gives the changes that led to each figure.
 
 The tile ends SIGNOFF PASS with 28 checks passed, the die-area goal
 among them, rebuilt from an empty build folder on a new machine at
-cf68ef4, whose tile flow and RTL are those of commit 872687e (run
-`dmw_tile-closure`, excerpt in `runs/dmw_tile-closure.txt`, with the same
-figures as `dmw_tile-rebuild`).
+3a478cf with 10 threads, whose tile flow and RTL are those of commit
+872687e (run `dmw_tile-order`, excerpt in `runs/dmw_tile-order.txt`, with
+the same figures as `dmw_tile-closure` and `dmw_tile-rebuild`).
 
 The top was built from an empty build folder to GDS and signed off in full
 (run `dmw_top-rebuild`, excerpt in `runs/dmw_top-rebuild.txt`). It ends
@@ -93,16 +96,24 @@ in `signoff/pending` with its figure:
 - the project's skew check, with two SRAM clock pins 47.3 and 43.8 ps
   after the top flops' mean against 30 ps.
 
-The latest top, run `dmw_top-closure`, reached global route and was not
-routed in detail before this landing, so none of the open items above has
-been judged on it (record in `runs/dmw_top-closure.rst`). The hand-off
-views (`make views`) and their check (`make check-views`) pass on the
-routed tile and have not yet run on a routed top, so no top view is
-committed and sign-off lists no `[[rebuilt]]` view.
+The latest top, run `dmw_top-order`, has the batch-order mend and the
+SRAM check derate and was built through its clock tree and global route
+on the routed tile's views (record in `runs/dmw_top-order.rst`). It was
+not routed in detail, signed off or checked by the own checks before this
+landing, so none of the open items above has been judged on it, and the
+routed top of `dmw_top-rebuild` predates both repairs: its results could
+leave out of batch order, and its SRAM inputs were timed against 50 ps of
+setup and hold instead of the derated 55 ps. The hand-off views (`make
+views`) and their check (`make check-views`) pass on the routed tile and
+have not yet run on a routed top, so no top view is committed and
+sign-off lists no `[[rebuilt]]` view.
 
 `make signoff` has not been run in one go from a clean checkout. Its parts
 were run one after another from an empty build folder in runs
-`dmw_tile-rebuild` and `dmw_top-rebuild`.
+`dmw_tile-rebuild` and `dmw_top-rebuild`. From an empty build folder the
+tile takes about 2 hours 15 minutes to its GDS with 10 threads (run
+`dmw_tile-order`) and the top about 5 to 6 hours more, most of it in the
+repair on the global routes and in detailed routing.
 
 ## Using the repository
 
