@@ -80,4 +80,44 @@ clock tree                   3,006 buffers for slew and wire length in
                              regions
 global route                 no overflow after 16 extra rounds,
                              1,920,031 um, 1,008 s
+repair on the global routes  511 slew misses, 2,781 buffers in 1,920 nets;
+                             setup 69 endpoints to met, then the hold
+                             repair of every path at 10 ps margin (1,790
+                             s, 2,116 endpoints, ending within 1 ps of
+                             its margin) and of the port, tile and SRAM
+                             paths at 30 ps (181 buffers, +30.1 ps); 1,195
+                             cells moved onto the rows (farthest 82.1 um)
+                             and legalized with no failure (largest move
+                             12.5 um); a second round met setup at 78
+                             endpoints; 1 h 42 min in all
+after the stage              setup -13.7 ps at SS (TNS -32.0 ps), hold
+                             +23.2 ps at SS and +7.5 ps at FF, scan_en
+                             held at 0; skew 166.4 ps at SS and 143.9 ps
+                             at FF, top flops 572.8 to 739.2 ps at SS
 ============================ ============================================
+
+The clock on the global routes
+------------------------------
+
+On the global routes' parasitics the register tree's latency rose from a
+mean of 505.5 to 647.9 ps at SS and its spread from 53.4 to 166.4 ps, and
+the tile clock pins spread over 135.6 ps where the tree report gave 9.8.
+The same database read on placement estimates, with the tree's M5 wire
+model, still gives 53.2 ps, so the cells did not move: the rise comes
+from the clock nets' global routes. Their guides lie mostly on M2 and M3
+(58.6 of 78.7 mm of guide, root and trunk nets included), although the
+platform asks for M4 and up for clock nets at the floorplan. Earlier runs
+read 54.9 to 111.6 ps at this point (runs ``dmw_top-grt-spine`` and
+``dmw_top-grt-bus``). The skew limit of 100 ps would fail if detailed
+routing follows these guides.
+
+What was not run
+----------------
+
+Detailed routing started from this global route and had not ended at the
+landing (first pass 150,655 violations), so no routed top, GDS, sign-off
+run or own check exists for this RTL and these constraints. The slack,
+electrical, routing, DRC, LVS, IR, flat timing and skew figures of the
+README are still those of run ``dmw_top-rebuild``. The SRAM input checks
+above were read on the synthesized netlist with ideal clocks, not on the
+routed top.

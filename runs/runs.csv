@@ -76,3 +76,4 @@ dmw_top-rebuild,70a2c91,dmw_top,final,-102.2,,-15.9,0,57,13129,79571,whole top f
 dmw_tile-closure,cf68ef4,dmw_tile,signoff,182.1,,3.9,,0,2081.3,15209,tile flow of 872687e rebuilt from an empty build folder on a new machine with 6 threads (2 h 25 min to GDS of which 96 min detailed routing to 16 markers after 32 passes); the same clean-up and ECO moves; SIGNOFF PASS with 28 passed (the die-area goal of 3191.3 against 3192 um2 now judged); figures equal to dmw_tile-rebuild
 dmw_top-stack-tracks,9ee4d49,dmw_top,grt,,,,0,,,,routing blockages on the M3 and M6 tracks closed beside the supply stacks (87 M3 boxes and 5137 M6 boxes); global route probe of the tree database with one thread and no pin access: M3 resource 1167065 to 1159258 and M6 1760496 to 1757003; 15 to 16 extra rounds to no overflow; wirelength 1893868 to 1896704 um; detailed routing not run
 dmw_tile-order,3a478cf,dmw_tile,signoff,182.1,,3.9,,0,2081.3,15209,tile flow of 872687e rebuilt from an empty build folder on a new machine with 10 threads (2 h 15 min to GDS; detailed routing to 16 markers after 32 passes and the clean-up to none); SIGNOFF PASS with 28 passed; setup +182.1 ps SS; hold +4.4 ps SS and +3.9 ps FF; IR 0.31%; figures equal to dmw_tile-closure
+dmw_top-order,3a478cf,dmw_top,grt,-13.7,-32.0,7.5,0,,,,RTL of 4f02448 (batch order) and SDC of 393e8f4 (SRAM check derate); placed 69736 cells SLVT 6.5%; tree setup +27.8 ps hold +10.0 ps skew 53.4 ps SS 36.9 ps FF with 730 cells moved onto the rows; global route no overflow 1920031 um; repair 2781 buffers and 1195 cells moved onto the rows then legalized; skew on the global routes 166.4 ps SS 143.9 ps FF; detailed routing not finished at the landing
