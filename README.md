@@ -51,7 +51,7 @@ each figure.
 | hold | met at SS and FF | tile +4.4 ps at SS and +3.9 ps at FF (sign-off); top -11.8 ps at FF at 102 endpoints on the height inputs (sign-off), flat -10.5 ps at FF and +25.2 ps at SS | `dmw_tile-order`, 3a478cf; `dmw_top-rebuild`, 70a2c91 |
 | uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; the SRAMs' delays and timing checks derated by 10% in both top modes (setup and hold of an SRAM input 55.0 ps where the library gives 50.0); `signoff --early` sdc passes on both levels | CI on ece28b7; `dmw_top-order` |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
-| skew | 100 ps across top and tiles | 86.9 ps at SS and 68.1 ps at FF over every flop and SRAM clock pin; the SRAMs of `u_heights.u_half0` and the queue 47.3 and 43.8 ps (SS) after the top flops' mean, over the 30 ps of review row R12; on the latest tree, 53.4 ps at SS and 36.9 ps at FF, the SRAMs within 6.4 ps (SS) and 10.9 ps (FF) of the top flops' mean and the tile flops 3.5 ps before it (SS) and 12.6 ps after it (FF), on placement parasitics | `check-skew` on `dmw_top-rebuild`, 70a2c91; tree report of `dmw_top-order`, 3a478cf |
+| skew | 100 ps across top and tiles | 86.9 ps at SS and 68.1 ps at FF over every flop and SRAM clock pin; the SRAMs of `u_heights.u_half0` and the queue 47.3 and 43.8 ps (SS) after the top flops' mean, over the 30 ps of review row R12; on the latest tree, 53.4 ps at SS and 36.9 ps at FF, the SRAMs within 6.4 ps (SS) and 10.9 ps (FF) of the top flops' mean and the tile flops 3.5 ps before it (SS) and 12.6 ps after it (FF), on placement parasitics, but 166.4 ps at SS and 143.9 ps at FF on its global routes | `check-skew` on `dmw_top-rebuild`, 70a2c91; tree and global-route reports of `dmw_top-order`, 3a478cf |
 | SLVT share | at most 35% | tile 0.6% and top 6.4% after the tree (floorplan check); top 8.4% after the timing ECO; latest top 6.5% placed | `dmw_top-bcast-beats`, 19e5dc9; `dmw_top-rebuild`, 70a2c91; floorplan check on `dmw_top-order`, 3a478cf |
 | utilization | tile 58%, top 52% | tile 68.3% routed (sign-off); top 47.4% placed, under the floorplan check's 49% floor, and 51.5% after the tree, which passes; latest top 46.8% placed and 50.2% of the regions after the tree | `dmw_tile-order`; `dmw_top-bcast-beats`, 19e5dc9; floorplan check and tree report of `dmw_top-order`, 3a478cf |
 | plain channels | at most 12 um | 2.16 um | floorplan check |
@@ -61,7 +61,7 @@ each figure.
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 chains of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats`, 19e5dc9 |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile on M2 to M5, routing check passes; top on M2 to M7 with M8 and M9 power, routing check fails on its 57 markers | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91 |
 | tile routing | no marker | none; routing, DRC and LVS pass | `dmw_tile-order`, 3a478cf |
-| top routing | no overflow, no marker | global route without overflow; detailed routing leaves 57 markers after 17 passes, where DRC finds 6 spacing misses and LVS 6 shorts | `dmw_top-rebuild`, 70a2c91 |
+| top routing | no overflow, no marker | global route without overflow; detailed routing leaves 57 markers after 17 passes, where DRC finds 6 spacing misses and LVS 6 shorts; the latest top routes globally without overflow (1,920,031 um) and its detailed routing had not ended at this landing | `dmw_top-rebuild`, 70a2c91; `dmw_top-order`, 3a478cf |
 | scan shift | every chain shifts | tile 2 of 2 (1,924 flops), top 45 of 45 (46,299 scan flops, the tiles' included) on the final netlists | `check-scan-shift` on `dmw_top-rebuild`, 70a2c91 |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (`dmw_tile-order`); top 3.93% on VSS at the SRAM column, VDD within 2.5% (sign-off); the denser grid over the column read 2.08% on VSS in OpenROAD's analysis of a placed top, not sign-off's | `dmw_tile-rebuild`; `dmw_top-rebuild`, 70a2c91; `dmw_top-sram-grid`, 239ec8c |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; stall paths meet; spine-to-tile setup misses at 46 endpoints at SS (worst -81.3 ps into tile 15); into-the-spine setup meets | `check-flat-timing` on `dmw_top-rebuild`, 70a2c91 |
