@@ -111,6 +111,22 @@ read 54.9 to 111.6 ps at this point (runs ``dmw_top-grt-spine`` and
 ``dmw_top-grt-bus``). The skew limit of 100 ps would fail if detailed
 routing follows these guides.
 
+A probe routed the clock-tree database globally twice more with the
+stage's settings, one thread each, once as the flow does and once with
+``set_routing_layers -clock M5-M7``, and read the figures on the new
+routes::
+
+    as the flow        clock slow: top flops 530.5 to 727.5 ps, spread 197.0   tile pins 349.3 to 481.6 ps
+    clock on M5-M7     clock slow: top flops 522.9 to 669.0 ps, spread 146.1   tile pins 328.7 to 461.2 ps
+
+Keeping the clock nets above M4 takes about a quarter off the spread but
+leaves it over the limit, so the layers are not the main cause. The
+guides of the tap and trunk nets run two to three times their
+half-perimeter (``clknet_0_clknet_registers_spine_tap_5`` 2.9,
+``clknet_trunk_1`` 2.2), which points at detours of the tree's long nets
+around the congestion rounds. That has not been confirmed, and no flow
+change was made for it.
+
 What was not run
 ----------------
 
