@@ -131,7 +131,7 @@ What was not run
 ----------------
 
 Detailed routing started from this global route and had not ended at the
-landing (first pass 150,655 violations), so no routed top, GDS, sign-off
+landing (150,655, 112,523 and 120,096 violations after its first three passes, with 14 threads), so no routed top, GDS, sign-off
 run or own check exists for this RTL and these constraints. The slack,
 electrical, routing, DRC, LVS, IR, flat timing and skew figures of the
 README are still those of run ``dmw_top-rebuild``. The SRAM input checks

@@ -126,8 +126,8 @@ module (`$PYTHON_EXE`) and Python 3.11.
 CI runs `.ci/run`, which checks for the tools, installs bc, rsync and
 Icarus Verilog where they are missing, and then runs the six steps of
 `make ci` one after another, stopping at the first that fails. It took
-17.1 minutes on a clean clone of ff31475 with an empty HOME and 4 threads,
-beside the top's sign-off.
+15.2 minutes on a clean clone of 3f79f26 with an empty HOME and 8
+threads, beside the top's detailed routing.
 
 | command | what it does |
 |---|---|
