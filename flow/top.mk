@@ -36,7 +36,7 @@ TOP_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/dmw_top.sdc $(TILE_VIEWS)/dmw_tile.lef
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/tile_stacks.tcl \
 	flow/top/tile_tracks.tcl flow/top/pins.tcl flow/scripts/scan_swap.tcl
-TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/global_placed.tcl flow/top/spine_stages.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/bus_repeaters.tcl \
+TOP_PLACE_INPUTS := flow/top/global_place.tcl flow/top/global_placed.tcl flow/top/scan_chains.tcl flow/top/resize.tcl flow/top/bus_repeaters.tcl \
 	flow/top/bus_columns.tcl flow/top/detail_place.tcl flow/top/place.tcl
 TOP_CTS_INPUTS := constraints/dmw_top.sdc flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/clock_balance.tcl \
 	flow/top/clock_figures.tcl flow/top/row_moves.tcl $(TILE_VIEWS)/dmw_tile_slow.lib $(TILE_VIEWS)/dmw_tile_fast.lib

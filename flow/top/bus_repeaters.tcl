@@ -53,13 +53,16 @@ foreach net [$block getNets] {
 puts "bus repeaters: [llength $bus_nets] bus bits reach eight tiles or more"
 
 # Cut each net into a chain
-# Columns are the tiles' west edges. Every chain starts at the array's
-# middle column and runs both ways from it, so that no stretch of the
-# spine carries the same bit twice and the farthest tile is half the
-# array away. A chain from the west end reached tile 15 through nine
-# repeaters and missed setup by 81 ps in flat timing (run
-# dmw_top-rebuild). The spine stage that drives the chains is placed at
-# the split after global placement (spine_stages.tcl).
+# Columns are the tiles' west edges. The chain starts at the column next
+# to the driver and runs both ways from it, so that no stretch of the
+# spine carries the same bit twice. Drivers that are not placed yet count
+# as west of the array, where the front band feeds the spine.
+# Chains that all started at the array's middle column, fed by a spine
+# stage set there after global placement, brought tile 15 five repeaters
+# nearer, but the stage and its buses packed the split to 80 to 89% of
+# its area on the global routes and the detailed router did not converge
+# there (run dmw_top-order, flow of commits b6b7929 to d73fa31, whose
+# spine_stages.tcl stays in the tree unused).
 set repeater_count 0
 set chain_nets {}
 foreach net $bus_nets {
@@ -76,8 +79,15 @@ foreach net $bus_nets {
   if {$driver eq ""} {
     utl::error FLW 946 "bus repeaters: [$net getName] has no driving cell"
   }
+  lassign [$driver getLocation] driver_x driver_y
   set column_x [lsort -integer [dict keys $columns]]
-  set first [expr {[llength $column_x] / 2}]
+  set first 0
+  foreach x $column_x {
+    if {$x < $driver_x} {
+      incr first
+    }
+  }
+  set first [expr {min($first, [llength $column_x] - 1)}]
   set east [lrange $column_x $first end]
   set west [lreverse [lrange $column_x 0 [expr {$first - 1}]]]
 

@@ -78,6 +78,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY   = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Global placement holds the front band to 65% of its sites and frees
+# them afterwards for the cells that repair adds later (global_place.tcl).
+export TOP_FRONT_PLACE_SHARE = 65
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_placed.tcl
 

@@ -1,5 +1,10 @@
 # Spine broadcast stage placement
 
+# Not run by the flow: global_placed.tcl sourced it in the flow of commits
+# b6b7929 to d73fa31 (run dmw_top-order), whose detailed routing did not
+# converge at the split where it sets the stage. It stays for that record
+# and runs only in a checkout of one of those commits.
+
 # The broadcast and dispatch stage that feeds the tiles is brought to the
 # array's middle column, where every bus chain starts, so that the
 # farthest tile is half the array away. The placer left it at the west
