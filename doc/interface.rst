@@ -89,10 +89,11 @@ Batches
 -------
 
 Rays that share a sub-triangle are walked together, in batches of at most
-one ray for each enabled tile. When a ray finds the queue empty, a second
-ray for the same sub-triangle joins its batch if it is accepted up to 52
-cycles after the first (53 on some phases of set-up, which takes a ray
-every second cycle), and never from 54 cycles on.
+one ray for each enabled tile. When a ray reaches an idle block (every
+earlier ray answered) and ``result_ready`` stays high, a second ray for the
+same sub-triangle joins its batch if it is accepted up to 52 cycles after
+the first (53 on some phases of set-up, which takes a ray every second
+cycle), and never from 54 cycles on. A result stall holds this wait.
 
 No latency from a ray's acceptance to its result is promised beyond the
 order of batches. Because every batch takes the oldest queued ray, a ray
@@ -198,10 +199,12 @@ Configuration writes
     domain by a handshake. A write lands in the compute domain within
     ``3 Tr + 3 Tc`` (34 ns) of leaving the ring stop. A read sampled on the
     first ``ring_clk`` edge after the write packet returns STATUS bit 1 set,
-    and one sampled on the fifth edge or later returns it clear, unless a
-    later write or a reset keeps it set. When three or more writes come
-    within about three ``ring_clk`` cycles, the middle ones may never land,
-    but the first and the last always do, the last one last.
+    and one sampled on the fifth edge or later returns it clear, or on the
+    eighth edge or later when an earlier write was sampled up to six edges
+    before it, unless a later write or a reset keeps it set. When three or
+    more writes come within about three ``ring_clk`` cycles, the middle ones
+    may never land, but the first and the last always do, the last one
+    last.
 
 Configuration during traffic
     The batcher samples ENABLE and TIMEOUT once for each batch, when it
