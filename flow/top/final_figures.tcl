@@ -14,6 +14,15 @@ report_functional_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_figures
 
+# Show an SRAM input check with its derated library setup and hold
+# Both top modes derate the SRAMs' check arcs by 10%, so the library's
+# 50 ps setup and hold of we_in read 55.0 ps here.
+foreach {corner delay} {slow max fast min} {
+  puts "final: SRAM write enable of u_heights.u_half0.u_ram, $corner corner, $delay"
+  report_checks -to [get_pins u_heights.u_half0.u_ram/we_in] -path_delay $delay -corner $corner \
+    -format full -digits 1
+}
+
 # Count the top's own cells
 set block [ord::get_db_block]
 set cell_area 0
