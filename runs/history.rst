@@ -82,6 +82,9 @@ detail before (mid-spine chain start, wire                                     s
 buffers, denser SRAM-column grid, padded                                       in the spine's middle
 held flops, stack-track blockages, moves
 onto the rows), batch-order RTL, 12 threads
+front band held to 65% in global placement,  577e92d  dmw_top-front            322 after 17 passes, 244 of them
+chains from the west end again, clock routed                                   in one spot of 8 by 8 um at the
+first and held, 7 threads                                                      channel west of tile column 5
 ============================================ ======== ======================== =============================
 
 The two-beat broadcast is the one change of the RTL after freeze. The

@@ -82,3 +82,7 @@ dmw_top-clock-probe,3a478cf,dmw_top,grt,-50.6,,-5.2,,,,,probe on the tree databa
 dmw_top-order,3a478cf,dmw_top,route,,,,,65636,,,detailed routing with 12 threads stopped after pass 6 as not converging (150655 112523 120096 85352 74921 69549 65636; dmw_top-rebuild had 3746 after pass 6); after pass 5 53% of the report's markers in the spine's middle (x 200 to 240 um y 80 to 120 um) and 21% in the front band at x 40 to 60 um
 dmw_top-clock-first,bebe0ee,dmw_top,grt,2.6,0.0,10.0,0,,,,global-route stage with the clock routed first on the tree database of dmw_top-order with 3 threads (5642 s); first route 1934699 um no overflow; 2719 buffers in 2125 nets; 810 hold endpoints (2116 before) repaired in 654 s; hold +22.3 ps SS +10.0 ps FF; skew 80.2 ps SS 82.3 ps FF (top flops 54.1 and 49.6 ps; tile pins 71.2 ps apart at SS)
 dmw_top-clock-held,d73fa31,dmw_top,grt,3.4,0.0,9.3,0,,,,global-route stage with the clock routed first and every clock cell held FIRM through both legalizations (2633 cells) on the tree database of dmw_top-order with 3 threads (5345 s); no overflow; hold +11.4 ps SS +9.3 ps FF; skew 54.9 ps SS 39.8 ps FF; tile pins 324.7 to 335.9 ps SS
+dmw_top-stage-reserve,d73fa31,dmw_top,cts,2.8,,10.0,,,,,probe from the synthesis and floorplan of dmw_top-order with 6 threads: spine stage kept at the split on a grid 48 um wide and global placement held to 55% of the split's sites and 65% of the front band's; after the tree split 42 to 54% and front band 63 to 79% full; skew 49.5 ps SS 37.8 ps FF; the global-route stage stopped with GRT-0229 (edge usage 65535 against 3400; the router's usage count wrapped below zero) in the incremental route after the first legalization; scripts not kept
+dmw_top-front,577e92d,dmw_top,grt,3.5,0.0,9.0,0,,,78663,from the synthesis and floorplan of dmw_top-order with 6 threads; front band held to 65% in global placement and chains from the west end; first route 1728148 um no overflow; 2058 buffers in 1494 nets; 808 hold endpoints; hold +14.2 ps SS +9.0 ps FF; skew 65.8 ps SS 40.4 ps FF; stage 2333 s
+dmw_top-front,577e92d,dmw_top,route,,,,,322,,,detailed routing with 7 threads in 11461 s: 75554 34798 34280 9954 5561 4107 3216 2572 2253 1938 1295 1026 599 509 406 350 322; 244 of the last markers in one spot at x 260 to 268 um y 88 to 96 um (channel west of tile column 5) and 67 in the front band at x 44 to 48 um y 116 to 124 um
+dmw_top-front,577e92d,dmw_top,final,-26.9,-41.1,-5.7,0,322,13574,81684,timing ECO 2035 cells faster for setup and 79 for slew (SLVT 7.4%); sign-off SIGNOFF FAIL with 20 checks passed: setup -26.9 ps at SS at 3 endpoints into tile 15 and hold -5.7 ps at FF at 8 scan hops; structure equiv and rtl fail on loops through scan_out[32] to scan_out[44] in the final netlist (net names; fixed in the final stage by 0d92d88 not yet run); ir within 2.5%; 270 slew pins at SS; LVS 54 shorts at the router's markers; skew 87.5 ps SS 57.9 ps FF; flat setup -51.5 ps at SS

@@ -21,17 +21,17 @@ dmw_top,bench_cycles,1951
 dmw_top,bench_mean_steps_per_cycle,6.3
 dmw_top,bench_steps_per_cycle,16
 dmw_top,bench_tiles,16
-dmw_top,cell_area_um2,13129
+dmw_top,cell_area_um2,13574
 dmw_top,core_area_um2,93019.9
 dmw_top,die_area_um2,93019.9
 dmw_top,excepted_endpoints,924
 dmw_top,exceptions,14
-dmw_top,hold_slack_ns,-0.011837
+dmw_top,hold_slack_ns,-0.005656
 dmw_top,max_delays_ns,11.176
 dmw_top,period_ns,1.176
-dmw_top,power_mw,87.0911
-dmw_top,setup_slack_ns,-0.104518
+dmw_top,power_mw,88.1807
+dmw_top,setup_slack_ns,-0.02685
 dmw_top,step_rate_shortfall,0
-dmw_top,synth_cells,63572
-dmw_top,timed_endpoints,84841
-dmw_top,wire_length_um,1.62028e+06
+dmw_top,synth_cells,62844
+dmw_top,timed_endpoints,84253
+dmw_top,wire_length_um,1.58826e+06
