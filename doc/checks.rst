@@ -288,35 +288,34 @@ routing check.
 Last runs
 ---------
 
-The four checks and their self-tests last ran on the final databases of
-runs ``dmw_tile-rebuild`` and ``dmw_top-rebuild`` (flow of commit
-70a2c91). The four-state self-test ran on the RTL of commit 4e7aedd, and
-runs in CI on every landing, as does the floorplan check of the placed
-tile with its self-test.
+The four checks last ran on the final databases of runs
+``dmw_tile-rebuild`` (tile) and ``dmw_top-front`` (top, flow of commit
+577e92d with the final stage of 0d92d88); their self-tests last ran with
+``dmw_top-rebuild`` (flow of commit 70a2c91). The four-state self-test
+ran on the RTL of commit 4e7aedd, and runs in CI on every landing, as
+does the floorplan check of the placed tile with its self-test.
 
 ================ ========================================================= ========
 check            result on the final databases                             verdict
 ================ ========================================================= ========
-flat timing      SS setup WNS -121.9 ps, on the collector's                FAIL
-                 ``result_ready`` inputs and 46 spine-to-tile endpoints
-                 (worst -81.3 ps into tile 15), hold +25.2 ps. FF setup
-                 +99.8 ps, hold -10.5 ps. Stall paths meet, and no path
-                 exception covers a stall or broadcast path.
-clock skew       ``clk`` spreads 86.9 ps at SS and 68.1 ps at FF over      FAIL
-                 45,959 sinks, but the SRAMs of ``u_heights.u_half0`` and
-                 the queue lie 47.3 and 43.8 ps after the top flops' mean
-                 at SS.
+flat timing      SS setup WNS -51.5 ps, spine-to-tile into tile 15, hold   FAIL
+                 -10.7 ps. FF setup +259.6 ps, hold -5.7 ps. Stall paths
+                 meet, and no path exception covers a stall or broadcast
+                 path.
+clock skew       ``clk`` spreads 87.5 ps at SS and 57.9 ps at FF over      pass
+                 45,710 sinks; the SRAMs lie +2.7 to +13.8 ps from the
+                 top flops' mean at SS.
 scan shift       Tile: both chains of 962 flops pass. Top with its tiles:  pass
-                 all 45 chains pass, and all 46,299 scan flops lie on a
+                 all 45 chains pass, and all 46,050 scan flops lie on a
                  chain.
 four-state       RTL and final netlists: no control output unknown after   pass
                  reset.
-self-tests       All four damaged inputs fail as they should, and the      pass
-                 skew self-test puts all three SRAMs 266 to 326 ps from
-                 the top flops' mean.
+self-tests       All four damaged inputs failed as they should on the      pass
+                 databases of ``dmw_top-rebuild``; not run again on
+                 ``dmw_top-front``.
 ================ ========================================================= ========
 
-Their misses stand in the project's pending list under the keys
-``flat_timing`` and ``clock_skew``. The first runs, on stand-in databases
+Their misses stand in the project's pending list under the key
+``flat_timing``. The first runs, on stand-in databases
 before routing, are kept in the run record Own checks on stand-in
 databases.

@@ -194,3 +194,19 @@ A probe of the top's routing ECO script (``route_eco.tcl``, with its
 limit of 150 markers raised to 400 in a copy) on the routed database
 stopped on a pin without an access point (DRT-1231, the scan enable of
 ``u_queue.upper_first[13]``); it was not kept.
+
+The final stage again, with commit 0d92d88
+------------------------------------------
+
+The final stage was run again on the same ``5_route.odb`` with the flow
+of 0d92d88 (6 threads), which renamed the 13 nets and left the final
+report's figures as they were (setup -26.8 ps at SS, hold -5.7 ps at
+FF). Sign-off of that top ends SIGNOFF OPEN with 24 checks passed:
+structure, equiv, rtl and ir pass, and slack, electrical, routing, drc
+and lvs stay open with the figures above. The own checks: skew passes,
+scan shift passes (45 of 45 chains, 46,050 scan flops), four-state
+passes, flat timing fails with the same worst figures, and the views
+check fails on the top's timing models at SS and FF with 12 misses each
+(no setup arc of scan_en; 62 of 1,302 figures off flat timing by more
+than 1% or 2 ps, all on scan ports, worst 21.8 ps at the hold of
+scan_in[21]).

@@ -86,3 +86,4 @@ dmw_top-stage-reserve,d73fa31,dmw_top,cts,2.8,,10.0,,,,,probe from the synthesis
 dmw_top-front,577e92d,dmw_top,grt,3.5,0.0,9.0,0,,,78663,from the synthesis and floorplan of dmw_top-order with 6 threads; front band held to 65% in global placement and chains from the west end; first route 1728148 um no overflow; 2058 buffers in 1494 nets; 808 hold endpoints; hold +14.2 ps SS +9.0 ps FF; skew 65.8 ps SS 40.4 ps FF; stage 2333 s
 dmw_top-front,577e92d,dmw_top,route,,,,,322,,,detailed routing with 7 threads in 11461 s: 75554 34798 34280 9954 5561 4107 3216 2572 2253 1938 1295 1026 599 509 406 350 322; 244 of the last markers in one spot at x 260 to 268 um y 88 to 96 um (channel west of tile column 5) and 67 in the front band at x 44 to 48 um y 116 to 124 um
 dmw_top-front,577e92d,dmw_top,final,-26.9,-41.1,-5.7,0,322,13574,81684,timing ECO 2035 cells faster for setup and 79 for slew (SLVT 7.4%); sign-off SIGNOFF FAIL with 20 checks passed: setup -26.9 ps at SS at 3 endpoints into tile 15 and hold -5.7 ps at FF at 8 scan hops; structure equiv and rtl fail on loops through scan_out[32] to scan_out[44] in the final netlist (net names; fixed in the final stage by 0d92d88 not yet run); ir within 2.5%; 270 slew pins at SS; LVS 54 shorts at the router's markers; skew 87.5 ps SS 57.9 ps FF; flat setup -51.5 ps at SS
+dmw_top-front,0d92d88,dmw_top,final,-26.9,-41.1,-5.7,0,322,13574,81684,final stage run again on the same routed database with the net renames of 0d92d88; sign-off SIGNOFF OPEN with 24 checks passed (structure equiv rtl ir pass); open slack electrical routing drc lvs; own checks: skew scan-shift four-state pass; flat timing fails (setup -51.5 ps SS); views check fails on the top's models (12 misses at SS and FF: no setup arc of scan_en; 62 of 1302 figures off on scan ports)

@@ -26,13 +26,11 @@ from run `dmw_top-front`: the RTL of 4f02448 with the batch-order mend,
 the constraints of 393e8f4 with the SRAM check derate and the flow of
 commit 577e92d, built from the synthesis and floorplan of run
 `dmw_top-order` (same inputs) with 6 threads and routed in detail with
-7 (record in `runs/dmw_top-front.rst`). The tile's figures come from the
-flow of commit 872687e (rebuilt unchanged at 3a478cf in run
-`dmw_tile-order`). Commit 0d92d88 changes only the top's final stage
-(net names, and a report line); it has not been run on this top yet, so
-the checks that its netlist fails are listed as they stand. The run
-record History of the floorplan and the flow gives the changes that led
-to each figure.
+7, its final stage run again with the flow of 0d92d88, which renames 13
+nets and changes no cell or wire (record in `runs/dmw_top-front.rst`).
+The tile's figures come from the flow of commit 872687e (rebuilt
+unchanged at 3a478cf in run `dmw_tile-order`). The run record History of
+the floorplan and the flow gives the changes that led to each figure.
 
 | item | specification | measured | run, commit |
 |---|---|---|---|
@@ -47,7 +45,7 @@ to each figure.
 | clock, tile | 850 MHz at SS | setup +182.1 ps at SS (sign-off) | `dmw_tile-order`, 3a478cf |
 | clock, top | 850 MHz at SS | setup -26.9 ps at SS at 3 of 41,988 endpoints, broadcast record bits into tile 15 (sign-off); flat -51.5 ps | `dmw_top-front`, 577e92d |
 | hold | met at SS and FF | tile +4.4 ps at SS and +3.9 ps at FF (sign-off); top -5.7 ps at FF at 8 endpoints on scan hops between broadcast flops (sign-off), flat -10.7 ps at SS and -5.7 ps at FF | `dmw_tile-order`, 3a478cf; `dmw_top-front`, 577e92d |
-| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; the SRAMs' delays and timing checks derated by 10% in both top modes (setup and hold of an SRAM input 55.0 ps where the library gives 50.0); `signoff --early` sdc passes on both levels | CI on ece28b7; `dmw_top-order` |
+| uncertainty, derates | 35 ps setup, 10 ps hold, 5% | in every SDC; the SRAMs' delays and timing checks derated by 10% in both top modes (setup and hold of an SRAM input 55.0 ps where the library gives 50.0; on the routed top the write enable of `u_heights.u_half0`'s SRAM meets them by 357.1 ps at SS and 30.4 ps at FF); `signoff --early` sdc passes on both levels | CI on ece28b7; `dmw_top-order`; final report of `dmw_top-front`, 577e92d |
 | port budgets | 470, 590, 530 ps, ring 4 ns | in the top SDC from the mean clock arrival | CI on 6419249 |
 | skew | 100 ps across top and tiles | 87.5 ps at SS and 57.9 ps at FF over every flop and SRAM clock pin; the SRAMs +2.7 to +13.8 ps (SS) and +17.0 to +23.7 ps (FF) from the top flops' mean, within the 30 ps of review row R12 | `check-skew` and final report on `dmw_top-front`, 577e92d |
 | SLVT share | at most 35% | tile 0.6%; top 7.4% after the timing ECO | `dmw_tile-order`; `dmw_top-front`, 577e92d |
@@ -60,10 +58,10 @@ to each figure.
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile on M2 to M5, routing check passes; top on M2 to M7 with M8 and M9 power, routing check fails on its 322 markers | `dmw_tile-rebuild`; `dmw_top-front`, 577e92d |
 | tile routing | no marker | none; routing, DRC and LVS pass | `dmw_tile-order`, 3a478cf |
 | top routing | no overflow, no marker | global route without overflow (1,728,148 um); detailed routing leaves 322 markers after 17 passes, 244 of them in one spot of 8 by 8 um where the spine meets the channel west of tile column 5 and 67 in the front band; DRC finds spacing misses and LVS 54 shorts there | `dmw_top-front`, 577e92d |
-| scan shift | every chain shifts | tile 2 of 2 (1,924 flops); top fails on its 13 chains of ports 32 to 44, whose final netlist drove each scan_out from two cells (fixed in the final stage by 0d92d88, not yet run) | `check-scan-shift` on `dmw_top-front`, 577e92d |
+| scan shift | every chain shifts | tile 2 of 2 (1,924 flops), top 45 of 45 (46,050 scan flops, the tiles' included) on the final netlists | `check-scan-shift` on `dmw_top-front`, 577e92d, final stage of 0d92d88 |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (`dmw_tile-order`); top within 2.5% on VDD and VSS (sign-off) | `dmw_tile-rebuild`; `dmw_top-front`, 577e92d |
 | flat timing of stall and broadcast | single cycle, no exception | no exception covers a stall or broadcast path; stall paths meet; spine-to-tile setup misses at SS (worst -51.5 ps into tile 15); hold -10.7 ps at SS and -5.7 ps at FF | `check-flat-timing` on `dmw_top-front`, 577e92d |
-| four-state after reset | no control output unknown | passes on the RTL; on the final netlist scan_out[32] to scan_out[44] read unknown, from the same two drivers | `check-four-state` on `dmw_top-front`, 577e92d; CI |
+| four-state after reset | no control output unknown | passes on the RTL and on the final netlists | `check-four-state` on `dmw_top-front`, 577e92d, final stage of 0d92d88; CI |
 
 ## Signed off and open
 
@@ -76,23 +74,17 @@ among them, rebuilt from an empty build folder on a new machine at
 the same figures as `dmw_tile-closure` and `dmw_tile-rebuild`).
 
 The top of run `dmw_top-front` was built to GDS and signed off in full
-(`signoff run signoff/dmw_top.toml -j 8`, excerpt in
-`runs/dmw_top-front.txt`). It ends SIGNOFF FAIL with 20 checks passed.
-
-- structure, equiv and rtl fail, and so do the project's scan-shift and
-  four-state checks, on the 13 scan chains of ports 32 to 44: the final
-  netlist drove each of scan_out[32] to scan_out[44] from both the
-  chain's end gate and the port buffer, in a loop through that buffer.
-  The layout has no such loop. The scan ports' buffers are put in after
-  global placement, and the net of each old driver kept the port's name,
-  which the netlist writer spelled as the port. Commit 0d92d88 renames
-  those 13 nets in the final stage; on this run's filled database the
-  written netlist then drives each port from its buffer alone. The final
-  stage and sign-off have not yet been run again with it.
-- ir fails only on its pending row, which this run no longer needs: the
-  static drop is within 2.5% on VDD and VSS since the denser grid over
-  the SRAM column (commit 239ec8c). The row is taken out of
-  `signoff/pending`.
+(`signoff run signoff/dmw_top.toml -j 8 --record`, excerpt in
+`runs/dmw_top-front.txt`). It ends SIGNOFF OPEN with 24 checks passed,
+IR drop among them: the static drop is within 2.5% on VDD and VSS since
+the denser grid over the SRAM column (commit 239ec8c), and its pending
+row is taken out. The first sign-off of this top, before its final stage
+was run again with commit 0d92d88, failed structure, equiv and rtl (and
+the project's scan-shift and four-state checks) on loops through
+scan_out[32] to scan_out[44] in the written netlist: the net of each
+chain's end gate had kept the port's name when the port moved to its
+buffer's net, and the netlist writer spelled it as the port. The final
+stage now renames such nets; the layout is unchanged.
 
 These stay open, each listed in `signoff/pending` with its figure:
 
@@ -107,11 +99,16 @@ These stay open, each listed in `signoff/pending` with its figure:
   shorts in LVS), 244 of them in one spot of 8 by 8 um where the spine
   meets the channel west of tile column 5 and 67 in the front band;
 - the project's flat timing check, with setup -51.5 ps at SS into tile 15
-  and hold -10.7 ps at SS and -5.7 ps at FF.
+  and hold -10.7 ps at SS and -5.7 ps at FF;
+- the project's views check, on the top's timing models at SS and FF (12
+  misses each): the model has no setup arc of scan_en (5,582.2 ps in
+  flat timing), and 62 of 1,302 figures lie off flat timing by more than
+  1% or 2 ps, all on scan ports (worst 21.8 ps, hold of scan_in[21]).
 
-The project's skew check passes: 87.5 ps at SS and 57.9 ps at FF over
-every flop and SRAM clock pin, the SRAMs within 13.8 ps (SS) and 23.7 ps
-(FF) of the top flops' mean.
+The project's skew, scan-shift and four-state checks pass on this top:
+87.5 ps at SS and 57.9 ps at FF over every flop and SRAM clock pin, the
+SRAMs within 13.8 ps (SS) and 23.7 ps (FF) of the top flops' mean; 45 of
+45 chains shift; no control output is unknown after reset.
 
 What made this top route where run `dmw_top-order` did not (record
 `runs/dmw_top-front.rst`): that run's front band was 85 to 97% full on
@@ -133,14 +130,9 @@ in `runs/dmw_top-rebuild.txt`), predates both repairs of the batch order
 and the SRAM check derate; its figures are in its record.
 `spine_stages.tcl` (the mid-spine stage) ran in the flow of commits
 b6b7929 to d73fa31 and stays in the tree unused. The hand-off views
-(`make views`) were written from this top. Their check (`make
-check-views`) passes on the tile's views and on the top's flat timing,
-but fails on the top's timing models at SS and FF with 12 misses each:
-the model has no setup arc of scan_en (5,582.2 ps in flat timing), and
-73 of 1,302 figures lie off flat timing by more than 1% or 2 ps, on the
-scan ports (scan_in[27] to scan_in[31], and scan_out[38], written from
-the netlist with the doubled drivers). No view is committed, so sign-off
-lists no `[[rebuilt]]` view.
+(`make views`) were written from this top; their check passes on the
+tile's views and fails on the top's as listed above. No view is
+committed, so sign-off lists no `[[rebuilt]]` view.
 
 `make signoff` has not been run in one go from a clean checkout. Its parts
 were run one after another from an empty build folder in runs
