@@ -97,6 +97,7 @@ ci-function:
 ci-checks:
 	$(MAKE) check-four-state-rtl
 	$(MAKE) check-four-state-selftest
+	$(MAKE) check-spacing-selftest
 
 ci-flow: tile-ci
 	$(MAKE) floorplan-check-tile
@@ -123,7 +124,7 @@ signoff:
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/dmw_top.toml -j 8 --out build/signoff/dmw_top || status=1; \
-	for check in check-flat-timing check-skew check-scan-shift check-four-state check-views; do \
+	for check in check-flat-timing check-skew check-scan-shift check-four-state check-spacing check-views; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -5,12 +5,16 @@ Sign-off times each level on its own, with the tile as a Liberty model at
 the top, and it neither traces scan chains nor looks for unknown outputs.
 It also counts the tiles into the top's utilization and does not know the
 floorplan's regions, keep-out and pin sides, and it does not read the
-hand-off views as an integrator would. Six scripts cover what it leaves
-out: a floorplan and scan check of a placed database, flat timing across
-the top and its sixteen tiles, the clock skew over every flop of both
-levels, a shift through every scan chain, a four-state run after reset,
-and a check of the hand-off views against flat timing. Each has a self-test that feeds it a damaged input and must see it
-fail.
+hand-off views as an integrator would. Its layout check runs the flow's
+KLayout deck, whose M1 to M3 spacing rules let a gap under 18 nm pass
+where it meets a short edge, and on a die of the top's size it runs that
+deck on 190 of the 946 windows of 10 um. Seven scripts cover what it
+leaves out: a floorplan and scan check of a placed database, flat timing
+across the top and its sixteen tiles, the clock skew over every flop of
+both levels, a shift through every scan chain, a four-state run after
+reset, a check of the hand-off views against flat timing, and a spacing
+deck for M1 to M3 that sign-off runs over each whole layout. Each has a
+self-test that feeds it a damaged input and must see it fail.
 
 Floorplan check
 ---------------
@@ -247,6 +251,42 @@ Self-test
     ``make check-four-state-selftest`` copies the RTL, removes the reset
     of the collector's ``out_valid`` flop, and runs the copy.
     ``result_valid`` must be reported unknown.
+
+Spacing at short edges
+----------------------
+
+``scripts/spacing.drc`` is a KLayout DRC script that measures every gap
+under 18 nm on M1, M2 and M3, between shapes and inside one shape, with
+the Euclidean metric and whatever the lengths of the two edges. The kit's
+rules ask at least 18 nm between any two edges of these layers (18 nm
+where both are over 36 nm, and 25, 27 or 31 nm where one or both are
+shorter). The flow's deck codes the 18 nm rule so that its markers are
+dropped when they touch an edge shorter than 36 nm, and the longer rules
+so that theirs are dropped when they touch an edge of 36 nm or more, so a
+gap under 18 nm between a long edge and a short one, such as a wire's end
+beside a via's landing, is reported by none of them (read from the
+deck's statements of M1.S.1 to M3.S.4-5).
+
+Sign-off runs the script over each level's whole GDS, as an own deck
+(``[decks] own`` in both sign-off configurations), and lists its markers
+as ``own/spacing/M1.S.1``, ``M2.S.1`` and ``M3.S.1`` under drc.
+``make check-spacing`` runs it outside sign-off through
+``scripts/check_spacing.py``, on both levels' final GDS (``CHECK_TILE_GDS``
+and ``CHECK_TOP_GDS``), and prints each gap's place; a run that does not
+reach the script's last line, or a report without the three rules, fails.
+It needs ``PYTHON_EXE``, a Python with the klayout module.
+
+The script does not measure the longer spacings of 25 to 31 nm between
+short edges, nor any other rule, and it reads drawn shapes (datatype 0)
+only, as the flow's deck does.
+
+Self-test
+    ``make check-spacing-selftest`` writes a small layout with a 12 nm
+    gap on each layer (a stub's 18 nm end below a long M1 wire, a notch
+    inside one M2 shape, and an 18 by 36 nm M3 landing beside a long M3
+    wire), which must fail with a marker at each gap, and the same layout
+    with 18 nm gaps, which must pass; a run on a missing layout must
+    fail. CI runs it.
 
 Hand-off views
 --------------

@@ -17,14 +17,18 @@ CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -exit -threads $(CHECK_THREADS
 CHECK_FLAT_INPUTS = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) SDC=$(CHECK_SDC)
 CHECK_SRAM_MODELS = --model tb/models/fakeram7_256x256.v --model tb/models/fakeram7_64x256.v
+CHECK_TILE_GDS ?= $(CHECK_TILE_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+CHECK_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: checks check-selftests check-flat-timing check-skew check-scan-shift check-four-state \
 	check-four-state-rtl check-flat-timing-selftest check-skew-selftest check-scan-shift-selftest \
-	check-four-state-selftest
+	check-four-state-selftest check-spacing check-spacing-selftest
 
-checks: check-flat-timing check-skew check-scan-shift check-four-state
+checks: check-flat-timing check-skew check-scan-shift check-four-state check-spacing
 
-check-selftests: check-flat-timing-selftest check-skew-selftest check-scan-shift-selftest check-four-state-selftest
+check-selftests: check-flat-timing-selftest check-skew-selftest check-scan-shift-selftest check-four-state-selftest \
+	check-spacing-selftest
 
 # Stop on a missing input
 define check-files
@@ -116,6 +120,23 @@ check-scan-shift-selftest:
 	    && grep -q "^scan shift: chain 1: FAIL" $$log && grep -q "^scan shift: chain 0: pass" $$log; \
 	  then echo "scan shift self-test: pass, the cut chain failed in the trace and in the simulation"; \
 	  else echo "scan shift self-test: FAIL, the cut was not found where it was made"; exit 1; fi
+
+# Spacing of M1 to M3 at every edge length, over each level's whole GDS
+# The script is the one that sign-off runs as an own deck. Both levels are
+# run, and the target fails if either does.
+check-spacing:
+	@test -n "$(CHECK_PYTHON)" || { echo "spacing check: set PYTHON_EXE to a Python with the klayout module"; exit 1; }
+	@status=0; \
+	$(CHECK_PYTHON) scripts/check_spacing.py run --gds $(CHECK_TILE_GDS) --top dmw_tile --threads $(CHECK_THREADS) \
+	  --timeout $(CHECK_TIMEOUT) --out $(CHECKS_WORK)/spacing/tile || status=1; \
+	$(CHECK_PYTHON) scripts/check_spacing.py run --gds $(CHECK_TOP_GDS) --top dmw_top --threads $(CHECK_THREADS) \
+	  --timeout $(CHECK_TIMEOUT) --out $(CHECKS_WORK)/spacing/top || status=1; \
+	exit $$status
+
+# Spacing check must fail on gaps of 12 nm, pass at 18 nm and fail without a layout
+check-spacing-selftest:
+	@test -n "$(CHECK_PYTHON)" || { echo "spacing check: set PYTHON_EXE to a Python with the klayout module"; exit 1; }
+	$(CHECK_PYTHON) scripts/check_spacing.py selftest --out $(CHECKS_WORK)/spacing_selftest
 
 # Four-state run must fail on RTL with one reset removed
 check-four-state-selftest:

@@ -8,6 +8,14 @@ synth = "build/dmw_tile/results/asap7/dmw_tile/base/1_2_yosys.v"
 odb = "build/dmw_tile/results/asap7/dmw_tile/base/6_final.odb"
 gds = "build/dmw_tile/results/asap7/dmw_tile/base/6_final.gds"
 
+# Spacing at short edges
+# The flow's deck codes the 18 nm spacing of M1 to M3 so that a gap
+# between a long edge and a short one, under 18 nm, is reported by none
+# of its rules, and on a large die it runs only on some windows. The
+# project's script measures every such gap over the whole layout.
+[decks]
+own = ["scripts/spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmw_tile.sdc"]
