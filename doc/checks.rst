@@ -99,12 +99,15 @@ target                          checks                                  time
 ``make check-skew``             clock arrival at every sink             7 minutes
 ``make check-scan-shift``       every chain of the tile and the top     11 minutes
 ``make check-four-state``       control outputs after reset             2 minutes
-``make checks``                 all four                                28 minutes
-``make check-selftests``        the four self-tests                     8 minutes
+``make check-spacing``          M1 to M3 gaps in both levels' GDS       (see below)
+``make checks``                 all five                                28 minutes
+``make check-selftests``        the five self-tests                     8 minutes
 =============================== ======================================= ============
 
 The times were taken with two threads on the final databases of runs
-``dmw_tile-rebuild`` and ``dmw_top-rebuild``. Flat timing and clock skew
+``dmw_tile-rebuild`` and ``dmw_top-rebuild``, before the spacing deck
+came; it took under a minute on the tile's GDS and has not run on a
+routed top, and its self-test takes a few seconds. Flat timing and clock skew
 needed about 4.5 GB each on databases of the same size before routing,
 and so did the top's shift simulation.
 
@@ -353,6 +356,12 @@ four-state       RTL and final netlists: no control output unknown after   pass
 self-tests       All four damaged inputs failed as they should on the      pass
                  databases of ``dmw_top-rebuild``; not run again on
                  ``dmw_top-front``.
+spacing          Tile (run ``dmw_tile-spacing``, f1800a8): no gap under    tile pass,
+                 18 nm on M1, M2 or M3. Top: not run, since no routed top  top not
+                 has been built since the deck came; gaps on M1 and M3     run
+                 were reported in the routed top of a clean checkout of
+                 7313a5f (run record Spacing deck at short edges). Its
+                 self-test passes, and runs in CI.
 ================ ========================================================= ========
 
 Their misses stand in the project's pending list under the key

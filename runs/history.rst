@@ -178,6 +178,8 @@ timing ECO stage on the routed tile          872687e  dmw_tile-timing-eco      S
                                                                                +4.4 ps at SS and +3.9 ps at FF
 the same flow from an empty build folder              dmw_tile-rebuild         SIGNOFF PASS, 27 checks, the
                                                                                same figures
+spacing deck over the whole GDS in sign-off  f1800a8  dmw_tile-spacing         SIGNOFF PASS, 27 checks, the
+(the tile flow unchanged, rebuilt)                                             same figures; no gap under 18 nm
 ============================================ ======== ======================== =================================
 
 CI run times

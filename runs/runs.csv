@@ -87,3 +87,5 @@ dmw_top-front,577e92d,dmw_top,grt,3.5,0.0,9.0,0,,,78663,from the synthesis and f
 dmw_top-front,577e92d,dmw_top,route,,,,,322,,,detailed routing with 7 threads in 11461 s: 75554 34798 34280 9954 5561 4107 3216 2572 2253 1938 1295 1026 599 509 406 350 322; 244 of the last markers in one spot at x 260 to 268 um y 88 to 96 um (channel west of tile column 5) and 67 in the front band at x 44 to 48 um y 116 to 124 um
 dmw_top-front,577e92d,dmw_top,final,-26.9,-41.1,-5.7,0,322,13574,81684,timing ECO 2035 cells faster for setup and 79 for slew (SLVT 7.4%); sign-off SIGNOFF FAIL with 20 checks passed: setup -26.9 ps at SS at 3 endpoints into tile 15 and hold -5.7 ps at FF at 8 scan hops; structure equiv and rtl fail on loops through scan_out[32] to scan_out[44] in the final netlist (net names; fixed in the final stage by 0d92d88 not yet run); ir within 2.5%; 270 slew pins at SS; LVS 54 shorts at the router's markers; skew 87.5 ps SS 57.9 ps FF; flat setup -51.5 ps at SS
 dmw_top-front,0d92d88,dmw_top,final,-26.9,-41.1,-5.7,0,322,13574,81684,final stage run again on the same routed database with the net renames of 0d92d88; sign-off SIGNOFF OPEN with 24 checks passed (structure equiv rtl ir pass); open slack electrical routing drc lvs; own checks: skew scan-shift four-state pass; flat timing fails (setup -51.5 ps SS); views check fails on the top's models (12 misses at SS and FF: no setup arc of scan_en; 62 of 1302 figures off on scan ports)
+dmw_tile-spacing,f1800a8,dmw_tile,signoff,182.1,,3.9,,0,2081.3,15209,tile flow of 872687e rebuilt from an empty build folder with 10 threads beside other runs (4 h 15 min to GDS); detailed routing to 16 markers after 32 passes and the clean-up to none; SIGNOFF PASS with 27 passed and the spacing deck (own/spacing) over the whole GDS; check-spacing finds no gap under 18 nm on M1 to M3; figures equal to dmw_tile-order
+dmw_top-probe,f1800a8,dmw_top,grt,,,,,,,,probe on the tile's views from its clock-tree database to route a top within the session; the global-route stage ran over 2 h in the incremental route of the signal nets around the clock (39 min for the whole stage in dmw_top-front) and was stopped; nothing kept

@@ -28,8 +28,12 @@ commit 577e92d, built from the synthesis and floorplan of run
 `dmw_top-order` (same inputs) with 6 threads and routed in detail with
 7, its final stage run again with the flow of 0d92d88, which renames 13
 nets and changes no cell or wire (record in `runs/dmw_top-front.rst`).
+The flow pins detailed routing to 8 threads (`TOP_ROUTE_CORES`), so a
+rebuild from a clean checkout routes the top differently from that run.
 The tile's figures come from the flow of commit 872687e (rebuilt
-unchanged at 3a478cf in run `dmw_tile-order`). The run record History of
+unchanged at 3a478cf in run `dmw_tile-order`, and again at f1800a8 in
+run `dmw_tile-spacing` with the same figures, whose sign-off with the
+spacing deck passes). The run record History of
 the floorplan and the flow gives the changes that led to each figure.
 
 | item | specification | measured | run, commit |
@@ -57,6 +61,7 @@ the floorplan and the flow gives the changes that led to each figure.
 | scan chains | about 1,500 flops at most | tile 2 x 962; top 12 chains of 1,264 or 1,265 and a ring chain of 343 | floorplan check, `dmw_top-bcast-beats`, 19e5dc9 |
 | layers | tile M1 to M5, top to M7, M8 and M9 power | tile on M2 to M5, routing check passes; top on M2 to M7 with M8 and M9 power, routing check fails on its 322 markers | `dmw_tile-rebuild`; `dmw_top-front`, 577e92d |
 | tile routing | no marker | none; routing, DRC and LVS pass | `dmw_tile-order`, 3a478cf |
+| spacing at short edges | no gap under 18 nm on M1 to M3, whatever the edges' lengths (the kit's spacing rules) | tile: none (sign-off's own deck and `check-spacing`); top: not measured, no routed top having been built since the deck came; gaps on M1 at 3 places and on M3 at 6 and more were reported in the routed top of a clean checkout of 7313a5f, all but one in the south half of the spine, three within 7 nm of a supply stack's M3 landing | `dmw_tile-spacing`, f1800a8; run record Spacing deck at short edges |
 | top routing | no overflow, no marker | global route without overflow (1,728,148 um); detailed routing leaves 322 markers after 17 passes, 244 of them in one spot of 8 by 8 um where the spine meets the channel west of tile column 5 and 67 in the front band; DRC finds spacing misses and LVS 54 shorts there | `dmw_top-front`, 577e92d |
 | scan shift | every chain shifts | tile 2 of 2 (1,924 flops), top 45 of 45 (46,050 scan flops, the tiles' included) on the final netlists | `check-scan-shift` on `dmw_top-front`, 577e92d, final stage of 0d92d88 |
 | static IR drop | 3% (tile 0.5%, top 2.5%) | tile 0.31% (`dmw_tile-order`); top within 2.5% on VDD and VSS (sign-off) | `dmw_tile-rebuild`; `dmw_top-front`, 577e92d |
@@ -71,7 +76,23 @@ The tile ends SIGNOFF PASS with 28 checks passed, the die-area goal
 among them, rebuilt from an empty build folder on a new machine at
 3a478cf with 10 threads, whose tile flow and RTL are those of commit
 872687e (run `dmw_tile-order`, excerpt in `runs/dmw_tile-order.txt`, with
-the same figures as `dmw_tile-closure` and `dmw_tile-rebuild`).
+the same figures as `dmw_tile-closure` and `dmw_tile-rebuild`). Rebuilt
+again from an empty build folder at f1800a8 (run `dmw_tile-spacing`,
+10 threads), it gives the same cells, area and routing, and its sign-off,
+now with the spacing deck over the whole GDS, ends SIGNOFF PASS with 27
+checks passed; its figures equal those recorded (excerpt in
+`runs/dmw_tile-spacing.txt`).
+
+Sign-off's drc check runs the flow's KLayout deck, which lets a gap under
+18 nm on M1 to M3 pass where it meets an edge shorter than 36 nm (its
+18 nm rule drops such markers, and its longer rules drop those that
+touch an edge of 36 nm or more), and on the top it runs that deck on 190
+of the die's 946 windows of 10 um, drawn by `--seed`. The project's
+spacing deck (`scripts/spacing.drc`, Own checks, section Spacing at short
+edges) measures every such gap, and sign-off runs it over each level's
+whole GDS as an own deck. The other rules of the flow's deck still run on
+the drawn windows alone; no check of the project covers the rest of the
+top's die for them.
 
 The top of run `dmw_top-front` was built to GDS and signed off in full
 (`signoff run signoff/dmw_top.toml -j 8 --record`, excerpt in
@@ -98,6 +119,16 @@ These stay open, each listed in `signoff/pending` with its figure:
 - routing, DRC and LVS, at the detailed router's 322 last markers (54
   shorts in LVS), 244 of them in one spot of 8 by 8 um where the spine
   meets the channel west of tile column 5 and 67 in the front band;
+- DRC, with gaps under 18 nm that sign-off's deck does not report: on M1
+  at 3 places (233.3 to 235.1 um, 96.0 to 98.5 um) and on M3 at 6 places
+  and more (three of them within 7 nm of the M3 landing of a VSS stack in
+  the south half of the spine, one beside the front band's marker spot),
+  reported in the routed top of a clean checkout of 7313a5f. They are not
+  mended: no routed top has been built since the spacing deck came, since
+  the build folder of `dmw_top-front` did not survive onto the present
+  machine and the top's rebuild takes 5 to 6 hours after the tile's.
+  Whether each is one of the router's own markers, or a gap that it does
+  not see, is not yet known (run record Spacing deck at short edges);
 - the project's flat timing check, with setup -51.5 ps at SS into tile 15
   and hold -10.7 ps at SS and -5.7 ps at FF;
 - the project's views check, on the top's timing models at SS and FF (12
@@ -157,7 +188,7 @@ threads, beside the top's detailed routing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the steps that CI runs: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the tile's flow through placement with its checks, the floorplan check with its self-test, and `signoff run --early` on the tile's placed database and the top's synthesized netlist |
+| `make ci` | the steps that CI runs: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,mutants` on the tile, the four-state run of the RTL with its self-test, the spacing deck's self-test, the tile's flow through placement with its checks, the floorplan check with its self-test, and `signoff run --early` on the tile's placed database and the top's synthesized netlist |
 | `make bench` | builds the bench with Verilator and runs its eleven runs |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -166,7 +197,7 @@ threads, beside the top's detailed routing.
 | `make tile-route`, `make tile-final`, `make tile-signoff` | the tile's routing with its clean-up and ECO stages, its GDS, and its sign-off run |
 | `make top-route-probe` | five rounds of global routing on the placed top, to judge a floorplan |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks, outside CI; it goes on past a failing run and ends with an error if any failed |
-| `make checks`, `make check-selftests` | flat timing, clock skew, scan shift and four-state run on the final databases, and their self-tests (Own checks document) |
+| `make checks`, `make check-selftests` | flat timing, clock skew, scan shift, four-state run and spacing deck on the final databases and layouts, and their self-tests (Own checks document) |
 | `make layout-image` | draws the picture above from the top's final GDS (`LAYOUT_IMAGE_GDS` names another) |
 
 `build/` holds every result. Make it a link to a folder under `/var/cache`
