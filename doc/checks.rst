@@ -277,7 +277,8 @@ as ``own/spacing/M1.S.1``, ``M2.S.1`` and ``M3.S.1`` under drc.
 ``scripts/check_spacing.py``, on both levels' final GDS (``CHECK_TILE_GDS``
 and ``CHECK_TOP_GDS``), and prints each gap's place; a run that does not
 reach the script's last line, or a report without the three rules, fails.
-It needs ``PYTHON_EXE``, a Python with the klayout module.
+It runs on ``PYTHON_EXE`` where that is set, or else on ``python3``,
+which must have the klayout module.
 
 The script does not measure the longer spacings of 25 to 31 nm between
 short edges, nor any other rule, and it reads drawn shapes (datatype 0)

@@ -19,7 +19,8 @@ CHECK_FLAT_INPUTS = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_N
 CHECK_SRAM_MODELS = --model tb/models/fakeram7_256x256.v --model tb/models/fakeram7_64x256.v
 CHECK_TILE_GDS ?= $(CHECK_TILE_RESULTS)/6_final.gds
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
-CHECK_PYTHON ?= $(PYTHON_EXE)
+# A Python with the klayout module: PYTHON_EXE where it is set, or python3
+CHECK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: checks check-selftests check-flat-timing check-skew check-scan-shift check-four-state \
 	check-four-state-rtl check-flat-timing-selftest check-skew-selftest check-scan-shift-selftest \
@@ -125,7 +126,6 @@ check-scan-shift-selftest:
 # The script is the one that sign-off runs as an own deck. Both levels are
 # run, and the target fails if either does.
 check-spacing:
-	@test -n "$(CHECK_PYTHON)" || { echo "spacing check: set PYTHON_EXE to a Python with the klayout module"; exit 1; }
 	@status=0; \
 	$(CHECK_PYTHON) scripts/check_spacing.py run --gds $(CHECK_TILE_GDS) --top dmw_tile --threads $(CHECK_THREADS) \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECKS_WORK)/spacing/tile || status=1; \
@@ -135,7 +135,6 @@ check-spacing:
 
 # Spacing check must fail on gaps of 12 nm, pass at 18 nm and fail without a layout
 check-spacing-selftest:
-	@test -n "$(CHECK_PYTHON)" || { echo "spacing check: set PYTHON_EXE to a Python with the klayout module"; exit 1; }
 	$(CHECK_PYTHON) scripts/check_spacing.py selftest --out $(CHECKS_WORK)/spacing_selftest
 
 # Four-state run must fail on RTL with one reset removed
