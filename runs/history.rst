@@ -202,4 +202,6 @@ ff31475     17.1         4 threads, an empty HOME, beside the top's
                          detailed routing
 bebe0ee     14.5         8 threads, an empty HOME, beside the top's
                          global-route stage
+43e0c4a     22.6         8 threads, an empty environment, beside the
+                         top's placement
 =========== ============ ================================================

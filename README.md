@@ -183,8 +183,9 @@ module (`$PYTHON_EXE`) and Python 3.11.
 CI runs `.ci/run`, which checks for the tools, installs bc, rsync and
 Icarus Verilog where they are missing, and then runs the six steps of
 `make ci` one after another, stopping at the first that fails. It took
-16.3 minutes on a clean clone of 1b3316c with an empty HOME and 8
-threads, beside the top's detailed routing.
+22.6 minutes on a clean clone of 43e0c4a with an empty environment
+(no `PYTHON_EXE`) and 8 threads, beside the top's placement, and 16.3
+minutes on 1b3316c beside the top's detailed routing.
 
 | command | what it does |
 |---|---|
